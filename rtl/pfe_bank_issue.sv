@@ -1,0 +1,126 @@
+// -----------------------------------------------------------------------------
+// pfe_bank_issue.sv  Grant to request word, equal-latency issue
+// -----------------------------------------------------------------------------
+
+module pfe_bank_issue
+  import pfe_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [1:0]            missing_hops,
+  input  logic [FILL_TAG_W-1:0] tag_base,
+
+  input  logic                  grant_valid,
+  input  logic                  grant_lane,
+  input  logic [ENTRY_W-1:0]    grant_entry,
+
+  output logic                  rd_valid,
+  output logic [ENTRY_W-1:0]    rd_entry,
+  input  logic [LINE_W-1:0]     rd_line,
+  input  logic [SLICE_W-1:0]    rd_slice,
+
+  output logic                  lock_valid,
+  output logic [ENTRY_W-1:0]    lock_entry,
+  input  logic                  join_valid,
+  input  logic [ENTRY_W-1:0]    join_entry,
+  input  logic                  join_req,
+  input  logic [SECTORS-1:0]    join_mask,
+  input  logic [PRIO_W-1:0]     join_prio,
+
+  output logic [1:0]            word_valid,
+  output logic [WORD_W-1:0]     word
+);
+
+  localparam int DELAY_STAGES = 4;
+
+  // ---------------------------------------------------------------------------
+  // Insertion delay
+  // ---------------------------------------------------------------------------
+
+  // The popped grant waits two cycles for every chain hop this bank lacks, so a
+  // request word reaches the centre in the same cycle from every bank. The grant
+  // is delayed rather than the word because it is nine bits wide.
+  logic               delay_valid [DELAY_STAGES+1];
+  logic               delay_lane [DELAY_STAGES+1];
+  logic [ENTRY_W-1:0] delay_entry [DELAY_STAGES+1];
+
+  assign delay_valid[0] = grant_valid;
+  assign delay_lane[0]  = grant_lane;
+  assign delay_entry[0] = grant_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 1; k <= DELAY_STAGES; k++) begin
+        delay_valid[k] <= 1'b0;
+      end
+    end else begin
+      for (int k = 1; k <= DELAY_STAGES; k++) begin
+        delay_valid[k] <= delay_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k <= DELAY_STAGES; k++) begin
+      delay_lane[k]  <= delay_lane[k-1];
+      delay_entry[k] <= delay_entry[k-1];
+    end
+  end
+
+  // stage taken by the missing hops
+  logic read_lane;
+
+  always_comb begin
+    rd_valid  = 1'b0;
+    read_lane = 1'b0;
+    rd_entry  = '0;
+    for (int m = 0; m <= 2; m++) begin
+      if (missing_hops == 2'(m)) begin
+        rd_valid  = delay_valid[2*m];
+        read_lane = delay_lane[2*m];
+        rd_entry  = delay_entry[2*m];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macro read and lock (c1), word (c2)
+  // ---------------------------------------------------------------------------
+
+  logic lock_lane;
+  logic word_ready;
+  logic word_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock_valid <= 1'b0;
+      word_ready <= 1'b0;
+    end else begin
+      lock_valid <= rd_valid;
+      word_ready <= lock_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lock_entry <= rd_entry;
+    lock_lane  <= read_lane;
+    word_lane  <= lock_lane;
+  end
+
+  // request word
+  logic [FILL_TAG_W-1:0] fill_tag;
+
+  assign fill_tag = tag_base + FILL_TAG_W'({join_entry, join_req});
+  assign word     = {fill_tag, rd_slice, join_prio, join_mask, rd_line};
+
+  assign word_valid[0] = word_ready && !word_lane;
+  assign word_valid[1] = word_ready && word_lane;
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (join_valid == word_ready);
+    end
+  end
+
+endmodule
