@@ -1,0 +1,248 @@
+.. ---------------------------------------------------------------------------
+.. test_plan.rst  Runs and checks of the top-level testbench
+.. ---------------------------------------------------------------------------
+
+==================================
+gulbarga-pfe test plan
+==================================
+
+1. Testbench
+============
+
+The top-level testbench ``pfe_tb`` drives ``pfe_top`` at its ports only and
+checks it against the interface document. It was written from the
+interface, not from the RTL. ``clk`` runs at the period given by the plusarg
+``+period_ns`` (0.952 ns by default) and ``ring_clk`` at 8 ns, with a phase
+chosen so that the edges of the two clocks never meet. ``scan_en`` and
+``scan_in`` are held at 0.
+
+The testbench is built from the files below, compiled in this order.
+
+=====================  ========================================================
+File                   Contents
+=====================  ========================================================
+``pfe_tb_pkg.sv``      hashes, descriptor walk, crossbar model, tile scoreboard
+``pfe_tb_if.sv``       clocks, resets and ring input
+``pfe_tb_bench.sv``    port monitor, drivers, ring master and waits
+``pfe_tb_tests.sv``    the runs
+``pfe_tb.sv``          top module, clock generators and the block
+=====================  ========================================================
+
+All work on ``clk`` is done once for each rising edge, in the order in which
+the block sees its inputs. Request words sampled at an edge are checked
+before the credits and fills of that edge are counted, because the block
+could not have seen them when it formed the words. A fill at the edge that
+accepts a descriptor does not count for that descriptor. Inputs are driven
+for the next edge, so there are no races with the block.
+
+A run selects its test with ``+test=NAME``. Every run ends by draining all
+traffic, reading STATUS until it reports idle with no tile slot in use, and
+comparing DESC_COUNT, RETIRE_COUNT and REQ_COUNT with the testbench's own
+counts since the last core reset. It then prints ``BENCH PASS``, or
+``BENCH FAIL`` with the number of errors. Each error is printed at once, with
+the cycle, the port values and the rule broken, and a run stops after 20
+errors. A watchdog ends a run that passes its cycle limit (60,000 cycles for
+``workload``, 120,000 for ``random`` and 80,000 for the others).
+
+2. Crossbar model
+=================
+
+The crossbar model takes both request lanes, counts the block's credits for
+each slice and returns credits and fills on both lanes. A credit returns a
+set delay after its request and a fill a set round trip after it, each with
+an optional random addition, which reorders them. Directed runs can hold
+the credits of a slice, hold the fills of a line, release them at a chosen
+cycle or on a chosen lane, and pause all fills.
+
+The model shares the core reset (Integration notes, section 6). At the
+first edge that samples ``rst_n`` low it drops every credit and fill in
+flight, and at the first edge that samples it high again its counts restart
+at 8 credits a slice. Between the sixth low edge and the second high edge
+the ``credit_`` and ``fill_`` lanes carry random values, which the block must
+ignore. A CREDIT_INIT write is made only while the block is idle and every
+credit has come back, and its value is loaded into the model once the write
+has been read back.
+
+3. Checks in every run
+======================
+
+The checks below run on every edge of every run.
+
+=====================================================  ========================
+Check                                                  Rule
+=====================================================  ========================
+no request for a slice whose count is zero, both       Interface, section 5.2
+lanes counted in order
+no sector of a line in two requests in flight          Interface, section 5.2
+each fill tag in flight at most once, and both         Interface, sections 3.2
+requests of one entry for the same line                and 5.2
+request slice equals the slice hash of the line        Interface, section 3.3
+fill tag names the bank given by the bank hash, and    Interface, sections 3.2
+an entry below the entry count                         and 3.3
+sector mask not empty, and within the boxes of the     Interface, section 3.2
+tiles accepted since reset
+each request serves a tile that is outstanding, and    Interface, sections 3.2
+its priority is the policy of a tile on that line      and 5.1
+each retire names an outstanding tile, and comes       Interface, section 5.1
+after a fill of every sector of its box that arrived
+after the tile was accepted
+``desc_ready`` low while 32 tiles are outstanding,     Interface, sections 5.1
+counting a tile that retires in that cycle             and 5.4
+``desc_ready``, ``retire_valid`` and ``req_valid``     Interface, section 5.3
+low in core reset and at the first three edges after
+it; ``ring_out_valid`` low in ring reset alike
+no unknown value on a control output after reset       Interface, section 5.3
+every ring response has the request's hop, write and   Interface, section 3.4
+address fields and arrives within 16 ``ring_clk``
+cycles; no ring packet leaves without a request
+=====================================================  ========================
+
+The unknown-value check only has an effect in a four-state simulator.
+
+4. Runs
+=======
+
+The runs and what each of them covers are listed below. The review cases
+are those of the design review, sections 2 and 3.
+
+==========================  ===================================================  ==================
+Run                         What it checks                                       Covers
+==========================  ===================================================  ==================
+``workload``                CREDIT_INIT 31, round trip 190, boxes of 64 rows     DR-01, DR-15,
+                            of 32 lines, every line distinct; requests per       DR-20, DR-24,
+                            1000 cycles in an 8,000-cycle window after a         DR-25; Interface,
+                            1,500-cycle warm-up, and each bank's mean            section 6
+                            occupancy (section 5)
+``registers``               reset values and access of every register; writes    DR-09, DR-23;
+                            to read-only and unmapped addresses; requests for    Interface,
+                            other engines passed on with the hop count less      sections 3.4, 4
+                            one after exactly 2 ring cycles; responses passed
+                            on unchanged; STATUS and the counters in traffic;
+                            a CREDIT_INIT write loads exactly that many credits
+``shapes``                  four 40-byte rows at a 40-byte stride, 40 times;     DR-05;
+                            rows narrower than a sector; unaligned bases; zero   Interface,
+                            and overlapping strides; box sizes of 0; five        section 3.1
+                            dimensions; the 2^48 wrap; reserved bits; 200
+                            random small boxes on a shared region, with
+                            reordered fills and credits
+``overlap``                 identical and shifted boxes walked back to back;     DR-04, DR-16;
+                            a sector landed for one tile and requested again     Interface,
+                            for another; fills of both requests of one entry     section 5.4
+                            in one cycle, with the stronger priority kept; the
+                            last fill of an entry placed 0 to 32 cycles after
+                            a hitting tile's acceptance
+``third_tile``              four tiles on one line in each of two banks with     DR-13, DR-15;
+                            fills held: the third tile's sector is not           Interface,
+                            requested while two tiles hold the entry; the        section 5.4
+                            fills then land a few cycles apart in the banks
+``merges``                  both lanes on one line in one cycle; two merges      DR-03, DR-04,
+                            into issued entries of one bank in one cycle, with   DR-28; Interface,
+                            the second requests at the stronger priority; a      section 5.4
+                            merge at every offset from -24 to 12 cycles around
+                            a credit return that lets the line be granted;
+                            sectors added to a queued request leave in it
+``chains``                  lines of ``u_bank0`` and ``u_bank2`` granted from    DR-02, DR-14
+                            -10 to 10 cycles apart, which includes the same
+                            lane 2 cycles apart; their fills from -6 to 6
+                            cycles apart on one lane
+``starve``                  48 lines of one slice in one bank, with many and     DR-06, DR-07,
+                            with two credits; a slice without credit while       DR-12, DR-17,
+                            tiles on other slices retire; five slices starved    DR-18; Interface,
+                            under load, with at least 1,200 requests per 1000    section 5.4
+                            cycles to the others; a credit return swept over
+                            the first refusals of a slice
+``full``                    32 tiles busy with fills held (``desc_ready`` low,   DR-19;
+                            STATUS and DESC_COUNT read); lines of one bank       Interface,
+                            until its entries are all in flight, and no          section 5.1
+                            request more
+``resets``                  ring reset alone in traffic (traffic and registers   DR-08, DR-09,
+                            kept, packets in reset ignored, the first packet     DR-26; Interface,
+                            after it answered); a ring reset drops an open       section 5.3
+                            request; core reset alone in traffic with credits
+                            held and returning (ring answers with the in-reset
+                            bit, registers at their defaults after it, exactly
+                            8 credits a slice, a descriptor taken at the fourth
+                            edge); register reads across the start and end of
+                            a core reset; a reset of the minimum length
+``random +seed=N``          random boxes over a shared region and hot lines,     all of section 3
+                            random credit count, round trip and delays with
+                            reordering, held slices, paused fills and ring
+                            traffic; with ``+resets=1`` also a core and a ring
+                            reset of random length in traffic
+==========================  ===================================================  ==================
+
+The first transfer after each reset is tested on ``desc_`` and on
+``ring_in``. The ``credit_`` and ``fill_`` ports cannot be tested so, because
+the crossbar has nothing to return just after a reset.
+
+5. Throughput figures
+=====================
+
+The ``workload`` run prints the lines below, which the sign-off limits read.
+A line of a distinct box gives exactly one request, so requests at the
+``req_`` pins count lines.
+
+========================  =====================================================
+Line                      Value
+========================  =====================================================
+``lines_per_kcycle``      requests per 1000 cycles in the window
+``entries_per_bank``      ``ENTRIES`` of the package
+``round_trip_cycles``     cycles from a request at ``req_`` to its fill at
+                          ``fill_``, measured in the model
+``window_start_ns``       start of the window, for the power activity
+``window_end_ns``         end of the window
+``cycles``                cycles of the run (every run)
+========================  =====================================================
+
+The run fails when ``lines_per_kcycle`` is more than 5 below
+``1000 * min(2, 6 * ENTRIES / 190)``. It also prints each bank's mean
+number of requests in flight, taken from the fill tags.
+
+6. Results
+==========
+
+All runs were made with the RTL at 76 entries a bank, built with Verilator
+5.046 (``--binary --timing``) and the kit's model of the clock-gate cell.
+Their results are listed below. The wall times are for one core of the
+build machine.
+
+===============================  ========  ======  =========
+Run                              Cycles    Result  Wall time
+===============================  ========  ======  =========
+``workload``                     13,021    pass    5.1 s
+``registers``                    5,760     pass    2.0 s
+``shapes``                       1,827     pass    0.7 s
+``overlap``                      11,458    pass    3.9 s
+``third_tile``                   3,584     pass    1.2 s
+``merges``                       8,298     pass    2.8 s
+``chains``                       4,768     pass    1.6 s
+``starve``                       7,819     pass    2.9 s
+``full``                         1,768     pass    0.7 s
+``resets``                       10,962    pass    4.2 s
+``random +seed=1``               6,878     pass    2.6 s
+``random +seed=2 +resets=1``     7,357     pass    2.5 s
+===============================  ========  ======  =========
+
+The twelve runs take 30.2 s together. The workload gave 1999.9 lines per
+1000 cycles against a bound of 2000, a round trip of 190 cycles, and a mean
+of 63.1 to 63.8 requests in flight in each bank. With five slices starved,
+the others took 1845 requests per 1000 cycles.
+
+The main checks were each seen to fail. A behavioural stand-in for the
+block, kept outside the repository, was given one fault at a time and was
+caught as follows: a request without a credit (``starve``), a sector
+requested twice (``shapes``), an early retire (``overlap``), a tile slot
+reused in the cycle of its retire (``full``) and a priority not raised by a
+merge (``merges``). The stand-in also showed that a ring request open when a
+core reset starts must still be answered, which ``resets`` checks.
+
+7. Limits
+=========
+
+The testbench sees only the ports. A grant that is given twice is found only
+through its request word or its credit, and the macro writes of a merge only
+through the requests that follow it. The priority rule is checked exactly
+where the directed runs order the merges, and elsewhere only as one of the
+tiles' policies. The scan chains are not exercised, and unknown values are
+not seen in a two-state simulation. Gate-level and four-state runs were not
+made with this testbench yet.
