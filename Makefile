@@ -1,0 +1,105 @@
+# -----------------------------------------------------------------------------
+# Makefile  Build of gulbarga-pfe, both levels
+# -----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD        := build
+FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
+
+# =============================================================================
+# Sources
+# =============================================================================
+
+# The design files list each level's sources once, for the build and for
+# sign-off alike.
+design_files  = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+BANK_SOURCES := $(call design_files,designs/pfe_bank.json)
+TOP_SOURCES  := $(call design_files,designs/pfe_top.json)
+
+# Macro models are for simulation. Synthesis takes the macros' Liberty views.
+BANK_RTL     := $(filter-out macros/%,$(BANK_SOURCES))
+TOP_RTL      := $(filter-out macros/%,$(TOP_SOURCES))
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stamp holds the hashes of a stage's inputs and its settings. It is
+# rewritten only when they change, so a stage reruns on a change of content
+# and never on a newer date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# =============================================================================
+# Layout stages
+# =============================================================================
+
+# Floorplan, scan, power grid, placement and the bank's views, both levels
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+LAYOUT_GOALS := layout
+endif
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# The top is synthesized against the placed bank's slow view, so the bank's
+# layout comes first. With BANK_VIEW= on the command line the bank stays a
+# black box without timing, for work on the top alone.
+BANK_VIEW    ?= $(BANK_SLOW_LIB)
+BANK_LIBS    := $(BANK_VIEW)
+
+SYNTH_COMMON := $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl
+
+$(BUILD)/pfe_bank/synth.stamp: FORCE
+	$(call content_stamp,$(BANK_SOURCES) $(SYNTH_COMMON) constraints/pfe_bank.func.sdc constraints/pfe_bank.ports.sdc,\
+	  '$(TOOL_VERSIONS)' 'threads=$(THREADS)')
+
+$(BUILD)/pfe_top/synth.stamp: FORCE $(BANK_LIBS)
+	$(call content_stamp,$(TOP_SOURCES) $(SYNTH_COMMON) $(BANK_LIBS) constraints/pfe_top.func.sdc constraints/pfe_top.ports.sdc,\
+	  '$(TOOL_VERSIONS)' 'threads=$(THREADS)' 'bank_libs=$(BANK_LIBS)')
+
+$(BUILD)/pfe_bank/synth.v: $(BUILD)/pfe_bank/synth.stamp
+	$(call SYNTH_RUN,$(@D)/synth) pfe_bank $(@D) constraints/pfe_bank.func.sdc $(THREADS) \
+	  '$(BANK_RTL)' '' '' 2>&1 | tee $(@D)/synth.log
+
+$(BUILD)/pfe_top/synth.v: $(BUILD)/pfe_top/synth.stamp
+	$(call SYNTH_RUN,$(@D)/synth) pfe_top $(@D) constraints/pfe_top.func.sdc $(THREADS) \
+	  '$(TOP_RTL)' 'pfe_bank' '$(BANK_LIBS)' 2>&1 | tee $(@D)/synth.log
+
+.PHONY: synth-bank synth-top synth
+synth-bank: $(BUILD)/pfe_bank/synth.v
+synth-top: $(BUILD)/pfe_top/synth.v
+synth: synth-bank synth-top
+
+# =============================================================================
+# Protocol models, outside CI
+# =============================================================================
+
+MODEL_BUILD := $(BUILD)/model
+include model/model.mk
+
+# =============================================================================
+# Housekeeping
+# =============================================================================
+
+.PHONY: all clean
+all: synth $(LAYOUT_GOALS)
+
+clean:
+	rm -rf $(BUILD)/pfe_bank $(BUILD)/pfe_top

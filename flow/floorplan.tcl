@@ -1,0 +1,144 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl  Die, rows, macros, pins and taps
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_views
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+set_wire_values
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Die, core and tracks
+# ------------------------------------------------------------------------------
+
+set core_urx [expr {$die_width - $core_margin}]
+set core_ury [expr {$die_height - $core_margin}]
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_urx $core_ury] \
+  -site      $site_name
+source $platform/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set macro_by_name {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_by_name [$inst getName] $inst
+  }
+}
+set macros [lmap name [lsort -dictionary [dict keys $macro_by_name]] {
+  dict get $macro_by_name $name
+}]
+
+if {$design eq "pfe_bank"} {
+  set x $core_margin
+  foreach macro $macros {
+    place_macro -macro_name [$macro getName] -location [list $x $core_margin] \
+      -orientation $macro_orientation
+    set width [expr {[[$macro getMaster] getWidth] / double([$block getDbUnitsPerMicron])}]
+    set x [expr {$x + $width + $macro_gap}]
+  }
+} else {
+  foreach macro $macros {
+    regexp {(\d+)$} [$macro getName] -> index
+    set x [expr {$edge_margin + $index * ($bank_width + $channel_width)}]
+    set orientation [expr {$index < $banks / 2 ? "R0" : "MY"}]
+    place_macro -macro_name [$macro getName] -location [list $x $bank_bottom] \
+      -orientation $orientation -exact
+  }
+}
+
+foreach macro $macros {
+  $macro setPlacementStatus LOCKED
+  puts [format "macro %-10s %-6s at %s" [$macro getName] [$macro getOrient] [$macro getLocation]]
+}
+
+# ------------------------------------------------------------------------------
+# Rows and taps
+# ------------------------------------------------------------------------------
+
+# The banks fill the row under the band, and the channels carry only wires,
+# so the top keeps its rows in the band, and at the south end of the centre
+# channel for the L2 port registers.
+if {$design eq "pfe_top"} {
+  set dbu        [$block getDbUnitsPerMicron]
+  set band_y     [expr {round(($bank_bottom + $bank_height) * $dbu)}]
+  set channel_x0 [expr {round(($edge_margin + $banks / 2 * $bank_width + ($banks / 2 - 1) * $channel_width) * $dbu)}]
+  set channel_x1 [expr {$channel_x0 + round($channel_width * $dbu)}]
+  set channel_y1 [expr {round(($core_margin + $channel_rows_height) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $band_y} {
+      continue
+    }
+    if {[$box yMax] <= $channel_y1} {
+      set site       [$row getSite]
+      set site_width [$site getWidth]
+      set x0 [expr {[$box xMin] + (($channel_x0 - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+      set sites [expr {($channel_x1 - $x0) / $site_width}]
+      odb::dbRow_create $block channel_[$row getName] $site $x0 [$box yMin] \
+        [$row getOrient] HORIZONTAL $sites $site_width
+    }
+    odb::dbRow_destroy $row
+  }
+}
+
+tapcell \
+  -distance       $tap_distance \
+  -tapcell_master $tap_cell \
+  -endcap_master  $tap_cell \
+  -halo_width_x   $macro_halo \
+  -halo_width_y   $macro_halo
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -unique -dictionary $names]
+}
+
+set centre [expr {$die_width / 2.0}]
+set_io_pin_constraint -pin_names [port_names $north_pins] \
+  -region top:[expr {$centre - $north_span / 2}]-[expr {$centre + $north_span / 2}]
+
+if {$design eq "pfe_bank"} {
+  # chain pins in pairs, highest bit first from the top
+  set y $chain_pin_top
+  foreach {west east} $chain_pins {
+    set west_names [lreverse [port_names [list $west $west\[*\]]]]
+    set east_names [lreverse [port_names [list $east $east\[*\]]]]
+    foreach west_name $west_names east_name $east_names {
+      place_pin -pin_name $west_name -layer $pin_layer_hor -location [list 0 $y] \
+        -force_to_die_boundary
+      place_pin -pin_name $east_name -layer $pin_layer_hor -location [list $die_width $y] \
+        -force_to_die_boundary
+      set y [expr {$y - $chain_pin_pitch}]
+    }
+  }
+} else {
+  set_io_pin_constraint -pin_names [port_names $south_pins] \
+    -region bottom:[expr {$centre - $south_span / 2}]-[expr {$centre + $south_span / 2}]
+  set_io_pin_constraint -pin_names [port_names $west_pins] \
+    -region left:$side_pin_low-$side_pin_high
+  set_io_pin_constraint -pin_names [port_names $east_pins] \
+    -region right:$side_pin_low-$side_pin_high
+}
+
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+
+write_stage floorplan

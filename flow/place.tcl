@@ -1,0 +1,105 @@
+# ------------------------------------------------------------------------------
+# place.tcl  Global placement, scan chains, repair and legalisation
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage pdn
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# ------------------------------------------------------------------------------
+# Starting utilization
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+}
+set utilization [expr {100.0 * $cell_area / $row_area}]
+puts [format "starting utilization: %.1f%% (%.0f um2 of cells in %.0f um2 of rows)" \
+  $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}]]
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+source $flow_dir/port_registers.tcl
+
+# ------------------------------------------------------------------------------
+# First global placement and scan chains
+# ------------------------------------------------------------------------------
+
+# This placement only gives the flops places for the chain order, so it
+# leaves timing out.
+global_placement -density $place_density -skip_io
+
+source $flow_dir/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Timing-driven placement
+# ------------------------------------------------------------------------------
+
+global_placement -density $place_density -timing_driven -incremental
+
+# ------------------------------------------------------------------------------
+# Repair at the slow corner
+# ------------------------------------------------------------------------------
+
+# Only the slow corner is loaded here. SLVT stays barred until the SLVT share
+# is measured after the clock tree.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns $repair_tns_share -max_passes $repair_passes
+
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $build_dir/place_setup.rpt
+report_design_area
+
+# Logic levels count the cells that a path passes through after its start.
+set path_ends {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1] {
+  lappend path_ends [list [get_property $path_end slack] $path_end]
+}
+set path_ends [lmap item [lsort -real -index 0 $path_ends] {lindex $item 1}]
+
+set report [open $build_dir/place_paths.rpt w]
+puts $report [format "%-4s %9s %6s  %-60s %s" rank slack_ps levels startpoint endpoint]
+set rank 0
+foreach path_end [lrange $path_ends 0 9] {
+  set outputs 0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[string first / [get_full_name $pin]] >= 0 && [get_property $pin direction] eq "output"} {
+      incr outputs
+    }
+  }
+  set start_pin [get_property $path_end startpoint]
+  set levels [expr {[string first / [get_full_name $start_pin]] >= 0 ? $outputs - 1 : $outputs}]
+  puts $report [format "%-4d %9.1f %6d  %-60s %s" [incr rank] [get_property $path_end slack] $levels \
+    [get_full_name $start_pin] [get_full_name [get_property $path_end endpoint]]]
+}
+close $report
+
+write_stage place

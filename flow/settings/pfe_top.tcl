@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------------------
+# pfe_top.tcl  Layout settings of the top level
+# ------------------------------------------------------------------------------
+
+set threshold_flavors  {R L SL}
+set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* *_SL}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set core_margin          0.54
+set site_name          asap7sc7p5t
+set row_height           0.27
+
+# six banks in one row under the band, the eastern three mirrored
+set banks                6
+set bank_settings      [interp create]
+$bank_settings eval [list source [file join [file dirname [info script]] pfe_bank.tcl]]
+set bank_width         [$bank_settings eval set die_width]
+set bank_height        [$bank_settings eval set die_height]
+interp delete $bank_settings
+
+# The channel and the edge margin are each 0.024 um off the M5 grid, as the
+# bank width is, so that both plain and mirrored banks keep their pins on the
+# top's tracks.
+set channel_width       11.88
+set edge_margin          2.688
+set bank_bottom          2.16
+set macro_halo           1.08
+
+# The band takes 15% of the height above the banks, in whole rows. The
+# reduced revision gives up 4% of the height at the north edge, which leaves
+# about 540 horizontal tracks on M4 and M6 for some 330 long wires.
+set band_share           0.15
+set strip_share          0.04
+set die_width          [format %.3f [expr {2 * $edge_margin + $banks * $bank_width + ($banks - 1) * $channel_width}]]
+set die_height         [format %.3f [expr {round(($bank_bottom + $bank_height) / (1 - $band_share) / $row_height) * $row_height}]]
+set band_height        [format %.3f [expr {$die_height - $bank_bottom - $bank_height}]]
+
+# The L2 port registers sit in rows at the south end of the centre channel,
+# under the request, credit and fill pins.
+set channel_rows_height 21.6
+
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+set pin_layer_hor      M6
+set pin_layer_ver      M7
+
+# north pins above the band centre, L2 pins under the centre channel, ring
+# pins on the sides below the strip that the reduced outline gives up
+set north_pins         {desc_* retire_* scan_* clk rst_n}
+set north_span          80.0
+set south_pins         {req_* credit_* fill_*}
+set south_span          40.0
+set west_pins          {ring_in_* ring_clk ring_rst_n}
+set east_pins          {ring_out_*}
+set side_pin_low       [expr {$bank_bottom + $bank_height + 2 * $macro_halo}]
+set side_pin_high      [expr {(0.99 - $strip_share) * $die_height}]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_flop_from     {DFFHQNx1_* DFFHQNx2_* DFFHQNx3_*}
+set scan_flop_to       SDFHx1
+set scan_chain_clocks  {clk clk clk ring_clk}
+set scan_sync_stages   {*first_stage*}
+set scan_band_height     2.16
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set supply_pin_layer   M9
+set rail_width           0.018
+set rail_pitch           0.54
+set m5_width             0.12
+set m5_spacing           0.072
+set m5_pitch             5.4
+set m5_offset            0.3
+set m6_width             0.288
+set m6_spacing           0.096
+set m6_pitch             5.4
+set m6_offset            0.513
+set m7_width             0.544
+set m7_spacing           0.544
+set m7_pitch            10.8
+set m7_offset            2.0
+set m8_width             1.6
+set m8_spacing           6.4
+set m8_pitch            16.0
+set m8_offset            4.0
+set m9_width             1.6
+set m9_spacing           6.4
+set m9_pitch            16.0
+set m9_offset            4.0
+set m6_m7_cut_pitch      0.078
+set m8_m9_cut_pitch      0.114
+set m8_resistance        8.4e-3
+set m9_resistance        8.9e-3
+
+# bump sites, VDD and VSS alternating
+set bump_pitch          50.0
+set bump_size           16.0
+set bump_x0             25.0
+set bump_y0             27.5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density        0.85
+set routing_layers     M2-M7
+set clock_layers       M4-M7
+
+# port registers, fenced along the edge of their pins
+set port_region_density  0.50
+set port_region_margin   2.0
+set port_region_step     0.54
+
+# setup repair at placement
+set repair_tns_share    100
+set repair_passes        10
