@@ -29,26 +29,7 @@ module pfe_arbiter
   localparam int SLOT_W = $clog2(BID_SLOTS);
   localparam int HALF   = 1 << (SLICE_W / 2);
   localparam int PAIRS  = BIDS * (BIDS - BID_SLOTS) / 2;
-
-  // Priority order for both lanes: banks from pointer onwards, circularly.
-  function automatic logic [BANKS-1:0] first_bank(
-    input logic [BANKS-1:0] request,
-    input logic [BANKS-1:0] start
-  );
-    logic [BANKS-1:0] pick;
-    logic             seen;
-    pick = '0;
-    for (int p = 0; p < BANKS; p++) begin
-      seen = 1'b0;
-      for (int k = 0; k < BANKS; k++) begin
-        if (start[p] && request[(p + k) % BANKS] && !seen) begin
-          pick[(p + k) % BANKS] = 1'b1;
-        end
-        seen = seen | request[(p + k) % BANKS];
-      end
-    end
-    return pick;
-  endfunction
+  localparam int COPIES = BANKS / 2;
 
   // Fixed slot order inside a bank, slot 0 first.
   function automatic logic [BID_SLOTS-1:0] first_slot(
@@ -80,19 +61,42 @@ module pfe_arbiter
          + high - BID_SLOTS * (bank + 1);
   endfunction
 
+  // Banks met strictly between bank from and bank to, going up circularly.
+  // From a bank to itself, that is every other bank.
+  function automatic logic [BANKS-1:0] banks_between(
+    input int from,
+    input int to
+  );
+    logic [BANKS-1:0] mask;
+    int               distance;
+    mask = '0;
+    distance = (to - from + BANKS) % BANKS;
+    if (distance == 0) begin
+      distance = BANKS;
+    end
+    for (int k = 1; k < distance; k++) begin
+      mask[(from + k) % BANKS] = 1'b1;
+    end
+    return mask;
+  endfunction
+
   // ===========================================================================
-  // Input registers
+  // Bid registers
   // ===========================================================================
 
   // Bids arrive from the banks' flops. The slice is stored decoded, as two
   // one-hot halves, and every pair of bids from different banks gets a
-  // same-slice bit, so none of this sits in the credit loop.
-  logic [SLICE_W-1:0]    slice_in   [BIDS];
+  // same-slice bit, so none of this sits in the credit loop. The halves are
+  // held twice, for the credit lookup and for the granted slices, to halve
+  // the load on each flop.
+  logic [SLICE_W-1:0]    slice_in    [BIDS];
   logic [PAIRS-1:0]      pair_in;
   logic [BIDS-1:0]       valid_q;
   logic [BIDS-1:0]       seq_q;
-  logic [HALF-1:0]       high_q     [BIDS];
-  logic [HALF-1:0]       low_q      [BIDS];
+  logic [HALF-1:0]       high_q      [BIDS];
+  logic [HALF-1:0]       low_q       [BIDS];
+  logic [HALF-1:0]       take_high_q [BIDS];
+  logic [HALF-1:0]       take_low_q  [BIDS];
   logic [PAIRS-1:0]      pair_q;
 
   always_comb begin
@@ -120,60 +124,83 @@ module pfe_arbiter
     seq_q  <= bid_seq;
     pair_q <= pair_in;
     for (int i = 0; i < BIDS; i++) begin
-      high_q[i] <= HALF'(1) << slice_in[i][SLICE_W-1:SLICE_W/2];
-      low_q[i]  <= HALF'(1) << slice_in[i][SLICE_W/2-1:0];
+      high_q[i]      <= HALF'(1) << slice_in[i][SLICE_W-1:SLICE_W/2];
+      low_q[i]       <= HALF'(1) << slice_in[i][SLICE_W/2-1:0];
+      take_high_q[i] <= HALF'(1) << slice_in[i][SLICE_W-1:SLICE_W/2];
+      take_low_q[i]  <= HALF'(1) << slice_in[i][SLICE_W/2-1:0];
     end
+  end
+
+  // ===========================================================================
+  // Credit return registers
+  // ===========================================================================
+
+  // The returns come from the L2 port registers at the south pins. They are
+  // registered again here, decoded, so that the wire and the decode stay out
+  // of the credit loop. A CREDIT_INIT load takes the same stage to keep its
+  // order with the returns.
+  logic [SLICES-1:0]    return_hit [2];
+  logic [1:0]           return_valid;
+  logic [2*SLICE_W-1:0] return_slice;
+  logic                 load_q;
+  logic [CREDIT_W-1:0]  init_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_valid <= '0;
+      return_hit   <= '{default: '0};
+      load_q       <= 1'b0;
+    end else begin
+      return_valid <= credit_valid;
+      load_q       <= credit_load;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          return_hit[lane][s] <= credit_valid[lane] & (credit_slice[SLICE_W*lane +: SLICE_W] == SLICE_W'(s));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_slice <= credit_slice;
+    init_q       <= credit_init;
   end
 
   // ===========================================================================
   // State
   // ===========================================================================
 
-  // The table leaves out the previous cycle's lane 1 grant, which is held as
-  // its decoded slice and taken off one cycle later. This keeps the per-slice
-  // decode and mux of the last grant out of the credit loop.
-  logic [CREDIT_W-1:0] credit_count [SLICES];
-  logic [SLICES-1:0]   credit_one;
-  logic [SLICES-1:0]   credit_two;
-  logic [SLICES-1:0]   credit_three;
-  logic [HALF-1:0]     pending_high;
-  logic [HALF-1:0]     pending_low;
-  logic [BIDS-1:0]     busy;
-  logic [BIDS-1:0]     busy_seq;
-  logic [BANKS-1:0]    pointer;
+  // credit_one and credit_two hold count >= 1 and count >= 2 of every slice,
+  // one copy for every two banks, which keeps the lookup's fanout low.
+  // pointer marks the bank that comes first in this cycle's order.
+  logic [SLICES-1:0]    credit_one [COPIES];
+  logic [SLICES-1:0]    credit_two [COPIES];
+  logic [BIDS-1:0]      busy;
+  logic [BIDS-1:0]      busy_seq;
+  logic [BANKS-1:0]     pointer;
 
   // ===========================================================================
   // Eligible bids and refusals
   // ===========================================================================
 
-  logic [HALF-1:0]     one_row     [BIDS];
-  logic [HALF-1:0]     two_row     [BIDS];
-  logic [HALF-1:0]     three_row   [BIDS];
-  logic [BIDS-1:0]     at_one;
-  logic [BIDS-1:0]     at_two;
-  logic [BIDS-1:0]     at_three;
-  logic [BIDS-1:0]     pending_hit;
-  logic [BIDS-1:0]     has_credit;
+  logic [HALF-1:0]     one_row   [BIDS];
+  logic [HALF-1:0]     two_row   [BIDS];
+  logic [BIDS-1:0]     has_one;
   logic [BIDS-1:0]     has_two;
   logic [BIDS-1:0]     busy_now;
   logic [BIDS-1:0]     open;
   logic [BIDS-1:0]     eligible;
   logic [BIDS-1:0]     refused;
 
-  // credit lookup by the decoded slice halves, less the pending grant
+  // credit lookup by the decoded slice halves
   always_comb begin
     for (int i = 0; i < BIDS; i++) begin
       for (int h = 0; h < HALF; h++) begin
-        one_row[i][h]   = |(low_q[i] & credit_one[HALF*h +: HALF]);
-        two_row[i][h]   = |(low_q[i] & credit_two[HALF*h +: HALF]);
-        three_row[i][h] = |(low_q[i] & credit_three[HALF*h +: HALF]);
+        one_row[i][h] = |(low_q[i] & credit_one[i / (2 * BID_SLOTS)][HALF*h +: HALF]);
+        two_row[i][h] = |(low_q[i] & credit_two[i / (2 * BID_SLOTS)][HALF*h +: HALF]);
       end
-      at_one[i]      = |(high_q[i] & one_row[i]);
-      at_two[i]      = |(high_q[i] & two_row[i]);
-      at_three[i]    = |(high_q[i] & three_row[i]);
-      pending_hit[i] = |(high_q[i] & pending_high) & |(low_q[i] & pending_low);
-      has_credit[i]  = pending_hit[i] ? at_two[i] : at_one[i];
-      has_two[i]     = pending_hit[i] ? at_three[i] : at_two[i];
+      has_one[i] = |(high_q[i] & one_row[i]);
+      has_two[i] = |(high_q[i] & two_row[i]);
     end
   end
 
@@ -182,16 +209,18 @@ module pfe_arbiter
   always_comb begin
     for (int i = 0; i < BIDS; i++) begin
       busy_now[i] = busy[i] & (busy_seq[i] == seq_q[i]);
-      open[i]     = valid_q[i] & ~busy_now[i] & ~credit_load;
-      eligible[i] = open[i] & has_credit[i];
-      refused[i]  = open[i] & ~has_credit[i];
+      open[i]     = valid_q[i] & ~busy_now[i] & ~load_q;
+      eligible[i] = open[i] & has_one[i];
+      refused[i]  = open[i] & ~has_one[i];
     end
   end
 
   // ===========================================================================
-  // Lane 0: first eligible bank from the pointer
+  // Lane 0: first eligible slot of the first ready bank
   // ===========================================================================
 
+  // ahead[b] holds the banks that come before bank b in this cycle's order.
+  logic [BANKS-1:0]     ahead [BANKS];
   logic [BID_SLOTS-1:0] bank_first [BANKS];
   logic [BANKS-1:0]     bank_ready;
   logic [BANKS-1:0]     lane0_bank;
@@ -199,22 +228,33 @@ module pfe_arbiter
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      ahead[b] = '0;
+      for (int k = 0; k < BANKS; k++) begin
+        if (k != b) begin
+          ahead[b] = ahead[b] | ({BANKS{pointer[k]}} & (banks_between(k, b) | BANKS'(1) << k));
+        end
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
       bank_first[b] = first_slot(eligible[BID_SLOTS*b +: BID_SLOTS]);
       bank_ready[b] = |eligible[BID_SLOTS*b +: BID_SLOTS];
     end
-    lane0_bank = first_bank(bank_ready, pointer);
+    for (int b = 0; b < BANKS; b++) begin
+      lane0_bank[b] = bank_ready[b] & ~|(ahead[b] & bank_ready);
+    end
     for (int i = 0; i < BIDS; i++) begin
       lane0_grant[i] = lane0_bank[i / BID_SLOTS] & bank_first[i / BID_SLOTS][i % BID_SLOTS];
     end
   end
 
   // ===========================================================================
-  // Lane 1: one candidate for every bid that lane 0 may take
+  // Lane 1: one choice for every bid that lane 0 may take
   // ===========================================================================
 
   // Lane 1 leaves out the lane 0 bank, and the lane 0 slice unless it holds two
-  // credits. Working it out for each possible lane 0 bid lets only the final
-  // select wait for lane 0.
+  // credits. Banks before the lane 0 bank hold no eligible bid, so lane 1 takes
+  // the first bank after it going up circularly, and the choice for each lane 0
+  // bid needs no pointer. Only the final select waits for lane 0.
   logic [BIDS-1:0]      eligible1   [BIDS];
   logic [BANKS-1:0]     bank_ready1 [BIDS];
   logic [BID_SLOTS-1:0] bank_first1 [BIDS][BANKS];
@@ -237,7 +277,9 @@ module pfe_arbiter
         bank_first1[i][b] = first_slot(eligible1[i][BID_SLOTS*b +: BID_SLOTS]);
         bank_ready1[i][b] = |eligible1[i][BID_SLOTS*b +: BID_SLOTS];
       end
-      pick1[i] = first_bank(bank_ready1[i], pointer);
+      for (int b = 0; b < BANKS; b++) begin
+        pick1[i][b] = bank_ready1[i][b] & ~|(banks_between(i / BID_SLOTS, b) & bank_ready1[i]);
+      end
     end
   end
 
@@ -257,63 +299,76 @@ module pfe_arbiter
   // Credit table
   // ===========================================================================
 
-  // per-slice grants and returns
-  // Each lane's slice is gathered as two one-hot halves, so a grant bit drives
-  // 16 gates rather than one for every slice.
+  // granted slices
+  // Lane 0 is gathered bank by bank, so the slice halves of each bank's
+  // candidate are ready before the bank select.
+  logic [HALF-1:0]   first_high [BANKS];
+  logic [HALF-1:0]   first_low  [BANKS];
   logic [HALF-1:0]   lane0_high;
   logic [HALF-1:0]   lane0_low;
   logic [HALF-1:0]   lane1_high;
   logic [HALF-1:0]   lane1_low;
   logic [SLICES-1:0] take0;
-  logic [SLICES-1:0] pending;
-  logic [SLICES-1:0] return0;
-  logic [SLICES-1:0] return1;
+  logic [SLICES-1:0] take1;
 
   always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      first_high[b] = '0;
+      first_low[b]  = '0;
+      for (int s = 0; s < BID_SLOTS; s++) begin
+        first_high[b] = first_high[b] | ({HALF{bank_first[b][s]}} & take_high_q[BID_SLOTS*b+s]);
+        first_low[b]  = first_low[b] | ({HALF{bank_first[b][s]}} & take_low_q[BID_SLOTS*b+s]);
+      end
+    end
     lane0_high = '0;
     lane0_low  = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      lane0_high = lane0_high | ({HALF{lane0_bank[b]}} & first_high[b]);
+      lane0_low  = lane0_low | ({HALF{lane0_bank[b]}} & first_low[b]);
+    end
     lane1_high = '0;
     lane1_low  = '0;
     for (int i = 0; i < BIDS; i++) begin
-      lane0_high = lane0_high | ({HALF{lane0_grant[i]}} & high_q[i]);
-      lane0_low  = lane0_low | ({HALF{lane0_grant[i]}} & low_q[i]);
-      lane1_high = lane1_high | ({HALF{lane1_grant[i]}} & high_q[i]);
-      lane1_low  = lane1_low | ({HALF{lane1_grant[i]}} & low_q[i]);
+      lane1_high = lane1_high | ({HALF{lane1_grant[i]}} & take_high_q[i]);
+      lane1_low  = lane1_low | ({HALF{lane1_grant[i]}} & take_low_q[i]);
     end
     for (int s = 0; s < SLICES; s++) begin
-      take0[s]   = lane0_high[s / HALF] & lane0_low[s % HALF];
-      pending[s] = pending_high[s / HALF] & pending_low[s % HALF];
-      return0[s] = credit_valid[0] & (credit_slice[SLICE_W-1:0] == SLICE_W'(s));
-      return1[s] = credit_valid[1] & (credit_slice[2*SLICE_W-1:SLICE_W] == SLICE_W'(s));
+      take0[s] = lane0_high[s / HALF] & lane0_low[s % HALF];
+      take1[s] = lane1_high[s / HALF] & lane1_low[s % HALF];
     end
   end
 
-  // next count and flags
-  // The base (CREDIT_INIT, or returns in and the pending grant out) and its
-  // flags come from registers. The lane 0 grant only steers the last mux.
-  logic [CREDIT_W-1:0] base       [SLICES];
-  logic [CREDIT_W-1:0] count_next [SLICES];
+  // count and flags
+  // The count register holds the previous cycle's base, before its grants,
+  // which are held as slice halves and taken off here. Only the two flags wait
+  // for this cycle's grants, so the count's adders stay out of the loop.
+  logic [CREDIT_W-1:0] credit_base [SLICES];
+  logic [HALF-1:0]     taken0_high;
+  logic [HALF-1:0]     taken0_low;
+  logic [HALF-1:0]     taken1_high;
+  logic [HALF-1:0]     taken1_low;
+  logic [CREDIT_W-1:0] count [SLICES];
+  logic [CREDIT_W-1:0] base  [SLICES];
   logic [SLICES-1:0]   one_next;
   logic [SLICES-1:0]   two_next;
-  logic [SLICES-1:0]   three_next;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      if (credit_load) begin
-        base[s] = credit_init;
+      count[s] = credit_base[s]
+               - CREDIT_W'(taken0_high[s / HALF] & taken0_low[s % HALF])
+               - CREDIT_W'(taken1_high[s / HALF] & taken1_low[s % HALF]);
+      if (load_q) begin
+        base[s] = init_q;
       end else begin
-        base[s] = credit_count[s] - CREDIT_W'(pending[s]) + CREDIT_W'(return0[s]) + CREDIT_W'(return1[s]);
+        base[s] = count[s] + CREDIT_W'(return_hit[0][s]) + CREDIT_W'(return_hit[1][s]);
       end
-      if (take0[s]) begin
-        count_next[s] = base[s] - CREDIT_W'(1);
-        one_next[s]   = (base[s] > CREDIT_W'(1));
-        two_next[s]   = (base[s] > CREDIT_W'(2));
-        three_next[s] = (base[s] > CREDIT_W'(3));
+
+      if (take1[s]) begin
+        one_next[s] = take0[s] ? (base[s] > CREDIT_W'(2)) : (base[s] > CREDIT_W'(1));
+        two_next[s] = take0[s] ? (base[s] > CREDIT_W'(3)) : (base[s] > CREDIT_W'(2));
       end else begin
-        count_next[s] = base[s];
-        one_next[s]   = (base[s] > CREDIT_W'(0));
-        two_next[s]   = (base[s] > CREDIT_W'(1));
-        three_next[s] = (base[s] > CREDIT_W'(2));
+        one_next[s] = take0[s] ? (base[s] > CREDIT_W'(1)) : (base[s] > CREDIT_W'(0));
+        two_next[s] = take0[s] ? (base[s] > CREDIT_W'(2)) : (base[s] > CREDIT_W'(1));
       end
     end
   end
@@ -321,25 +376,27 @@ module pfe_arbiter
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < SLICES; s++) begin
-        credit_count[s] <= CREDIT_W'(CREDIT_INIT);
+        credit_base[s] <= CREDIT_W'(CREDIT_INIT);
       end
-      credit_one   <= {SLICES{CREDIT_INIT > 0}};
-      credit_two   <= {SLICES{CREDIT_INIT > 1}};
-      credit_three <= {SLICES{CREDIT_INIT > 2}};
-      pending_high <= '0;
-      pending_low  <= '0;
+      taken0_high <= '0;
+      taken0_low  <= '0;
+      taken1_high <= '0;
+      taken1_low  <= '0;
+      credit_one  <= '{default: {SLICES{CREDIT_INIT > 0}}};
+      credit_two  <= '{default: {SLICES{CREDIT_INIT > 1}}};
     end else begin
-      credit_count <= count_next;
-      credit_one   <= one_next;
-      credit_two   <= two_next;
-      credit_three <= three_next;
-      pending_high <= lane1_high;
-      pending_low  <= lane1_low;
+      credit_base <= base;
+      taken0_high <= lane0_high;
+      taken0_low  <= lane0_low;
+      taken1_high <= lane1_high;
+      taken1_low  <= lane1_low;
+      credit_one  <= '{default: one_next};
+      credit_two  <= '{default: two_next};
     end
   end
 
   // ===========================================================================
-  // Busy bits and pointer
+  // Busy bits and bank order
   // ===========================================================================
 
   logic [BIDS-1:0] answered;
@@ -400,14 +457,14 @@ module pfe_arbiter
     end else begin
       gnt_valid  <= gnt_valid_next;
       refuse     <= refused;
-      cret_valid <= credit_valid & {2{~credit_load}};
+      cret_valid <= return_valid & {2{~load_q}};
     end
   end
 
   always_ff @(posedge clk) begin
     gnt_slot   <= gnt_slot_next;
     gnt_lane   <= lane1_bank;
-    cret_slice <= credit_slice;
+    cret_slice <= return_slice;
   end
 
 endmodule
