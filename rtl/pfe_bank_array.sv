@@ -477,6 +477,22 @@ module pfe_bank_array
   // Acknowledgements, enqueues and request buffer writes
   // ===========================================================================
 
+  // line and slice of the allocation in each half
+  logic [LINE_W-1:0]  half_line  [2];
+  logic [SLICE_W-1:0] half_slice [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      if (allocate[0] && alloc_half[0] == h[0]) begin
+        half_line[h]  = stage3_line[0];
+        half_slice[h] = stage3_slice[0];
+      end else begin
+        half_line[h]  = stage3_line[1];
+        half_slice[h] = stage3_slice[1];
+      end
+    end
+  end
+
   always_comb begin
     ack_push = go;
     for (int lane = 0; lane < 2; lane++) begin
@@ -503,13 +519,8 @@ module pfe_bank_array
     end
     for (int h = 0; h < 2; h++) begin
       alloc_entry[ENTRY_W*h +: ENTRY_W] <= candidate_index[h];
-      if (allocate[0] && alloc_half[0] == h[0]) begin
-        alloc_line[LINE_W*h +: LINE_W]    <= stage3_line[0];
-        alloc_slice[SLICE_W*h +: SLICE_W] <= stage3_slice[0];
-      end else begin
-        alloc_line[LINE_W*h +: LINE_W]    <= stage3_line[1];
-        alloc_slice[SLICE_W*h +: SLICE_W] <= stage3_slice[1];
-      end
+      alloc_line[LINE_W*h +: LINE_W]    <= half_line[h];
+      alloc_slice[SLICE_W*h +: SLICE_W] <= half_slice[h];
     end
   end
 
@@ -584,7 +595,6 @@ module pfe_bank_array
     logic [SECTORS-1:0]  tile_mask_q [2];
 
     logic                valid_d;
-    logic [LINE_W-1:0]   line_d;
     logic [PRIO_W-1:0]   prio_d;
     logic [1:0]          state_d     [2];
     logic [SECTORS-1:0]  req_mask_d  [2];
@@ -598,8 +608,11 @@ module pfe_bank_array
     logic [1:0]          selected;
     logic                lane;
     logic [SECTORS-1:0]  fill_mask;
+    logic                still_active;
     logic                write;
+    logic                line_write;
     logic                gated_clk;
+    logic                line_gated_clk;
 
     // sources this cycle
     always_comb begin
@@ -615,14 +628,14 @@ module pfe_bank_array
       for (int l = 0; l < 2; l++) begin
         selected[l] = go[l] && target_hit[l][e];
       end
-      lane  = !selected[0];
-      write = rst || |selected || |fill_here || lock_here || join_here;
+      lane       = !selected[0];
+      write      = rst || |selected || |fill_here || lock_here || join_here;
+      line_write = half_used[e % 2] && candidate_hot[e % 2][e / 2];
     end
 
     // next state: fill, lock and join first, then the lane
     always_comb begin
       valid_d   = valid_q;
-      line_d    = line_q;
       prio_d    = prio_q;
       tile_d    = tile_q;
       fill_mask = '0;
@@ -643,10 +656,10 @@ module pfe_bank_array
       for (int k = 0; k < 2; k++) begin
         tile_mask_d[k] = tile_mask_q[k] & ~fill_mask;
       end
+      still_active = state_d[0] != IDLE || state_d[1] != IDLE;
 
       if (|selected && !effective_hit[lane]) begin
         // allocate
-        line_d         = stage3_line[lane];
         prio_d         = stage3_prio[lane];
         state_d[0]     = QUEUED;
         state_d[1]     = IDLE;
@@ -670,7 +683,7 @@ module pfe_bank_array
 
       // An entry is freed in the cycle its last request lands, unless a lane
       // merges into it in that cycle.
-      valid_d = |selected || (valid_q && (state_d[0] != IDLE || state_d[1] != IDLE));
+      valid_d = |selected || (valid_q && still_active);
     end
 
     pfe_clock_gate u_gate (
@@ -680,6 +693,19 @@ module pfe_bank_array
       .gated_clk (gated_clk)
     );
 
+    // The line changes only at allocation, so it has a gate of its own and
+    // needs no hold multiplexer.
+    pfe_clock_gate u_line_gate (
+      .clk       (clk),
+      .enable    (line_write),
+      .scan_en   (scan_en),
+      .gated_clk (line_gated_clk)
+    );
+
+    always_ff @(posedge line_gated_clk) begin
+      line_q <= half_line[e % 2];
+    end
+
     always_ff @(posedge gated_clk) begin
       if (rst) begin
         valid_q    <= 1'b0;
@@ -687,7 +713,6 @@ module pfe_bank_array
         state_q[1] <= IDLE;
       end else begin
         valid_q    <= valid_d;
-        line_q     <= line_d;
         prio_q     <= prio_d;
         for (int r = 0; r < 2; r++) begin
           state_q[r]     <= state_d[r];

@@ -93,6 +93,25 @@ module pfe_l2_port
     fill_tag_q <= fill_tag_pin;
   end
 
+  // fill transfer registers
+  // The fill registers stand at the south pins and the fill chains start at
+  // the centre banks' side pins, about 100 um north, so the tags cross that
+  // distance in a cycle of their own before the decode.
+  logic [1:0]              fill_valid_mid;
+  logic [2*FILL_TAG_W-1:0] fill_tag_mid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_valid_mid <= '0;
+    end else begin
+      fill_valid_mid <= fill_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_tag_mid <= fill_tag_q;
+  end
+
   // ===========================================================================
   // Fill tag decode
   // ===========================================================================
@@ -105,7 +124,7 @@ module pfe_l2_port
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      pair[lane]       = fill_tag_q[FILL_TAG_W*lane+1 +: FILL_TAG_W-1];
+      pair[lane]       = fill_tag_mid[FILL_TAG_W*lane+1 +: FILL_TAG_W-1];
       fill_bank[lane]  = '0;
       fill_entry[lane] = pair[lane][ENTRY_W-1:0];
       for (int b = 1; b < BANKS; b++) begin
@@ -114,10 +133,10 @@ module pfe_l2_port
           fill_entry[lane] = ENTRY_W'(pair[lane] - (FILL_TAG_W-1)'(b * ENTRIES));
         end
       end
-      decoded[FILL_LANE_W*lane +: FILL_LANE_W] = {fill_valid_q[lane],
+      decoded[FILL_LANE_W*lane +: FILL_LANE_W] = {fill_valid_mid[lane],
                                                   fill_bank[lane],
                                                   fill_entry[lane],
-                                                  fill_tag_q[FILL_TAG_W*lane]};
+                                                  fill_tag_mid[FILL_TAG_W*lane]};
     end
   end
 

@@ -93,6 +93,25 @@ module pfe_regfile
     end
   end
 
+  // event registers
+  // The events come from port registers at the die's edges, so they are
+  // registered here before the counters' adders.
+  logic       accepted_q;
+  logic       retired_q;
+  logic [1:0] req_sent_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted_q <= 1'b0;
+      retired_q  <= 1'b0;
+      req_sent_q <= '0;
+    end else begin
+      accepted_q <= accepted;
+      retired_q  <= retired;
+      req_sent_q <= req_sent;
+    end
+  end
+
   // event counters, mod 2^24
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,9 +119,9 @@ module pfe_regfile
       retire_count <= '0;
       req_count    <= '0;
     end else begin
-      desc_count   <= desc_count + REG_DATA_W'(accepted);
-      retire_count <= retire_count + REG_DATA_W'(retired);
-      req_count    <= req_count + REG_DATA_W'(req_sent[0]) + REG_DATA_W'(req_sent[1]);
+      desc_count   <= desc_count + REG_DATA_W'(accepted_q);
+      retire_count <= retire_count + REG_DATA_W'(retired_q);
+      req_count    <= req_count + REG_DATA_W'(req_sent_q[0]) + REG_DATA_W'(req_sent_q[1]);
     end
   end
 
