@@ -3,11 +3,12 @@
 # ------------------------------------------------------------------------------
 
 # Every port is registered next to its pins. The registers are found from the
-# netlist and put into one exclusive region for each die edge, a strip along
-# the edge under that edge's pins. A region keeps the placer and repair free
-# to size and legalise the flops, which placed and fixed cells would not, and
-# keeps other cells out, so the strip stays close to the pins. Buffers that
-# repair adds at the ports join no region and settle just outside it.
+# netlist and put into one region for each die edge, a strip along the edge
+# under that edge's pins. A region keeps the placer and repair free to size
+# and legalise the flops, which placed and fixed cells would not. The regions
+# are inclusive: an exclusive one kept the fill decode out of the few rows at
+# the south end of the centre channel and pushed it 120 um north, which cost
+# 1.9 ns. Buffers that repair adds at the ports join no region.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -233,7 +234,7 @@ dict for {edge flops} $flops_of_edge {
   set box $trimmed
 
   set region [odb::dbRegion_create $block port_registers_$edge]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region port_registers_$edge]
   foreach flop $flops {

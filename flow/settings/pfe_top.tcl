@@ -38,9 +38,11 @@ set die_width          [format %.3f [expr {2 * $edge_margin + $banks * $bank_wid
 set die_height         [format %.3f [expr {round(($bank_bottom + $bank_height) / (1 - $band_share) / $row_height) * $row_height}]]
 set band_height        [format %.3f [expr {$die_height - $bank_bottom - $bank_height}]]
 
-# The L2 port registers sit in rows at the south end of the centre channel,
-# under the request, credit and fill pins.
-set channel_rows_height 21.6
+# The centre channel holds rows over the banks' whole height. The L2 port
+# registers sit at its south end under the request, credit and fill pins, and
+# the fill decode and the credit and request stages between them and the
+# band find room along it.
+set channel_rows_height [expr {$bank_height}]
 
 set tap_cell           TAPCELL_ASAP7_75t_R
 set tap_distance        25
