@@ -52,7 +52,10 @@ each slice and returns credits and fills on both lanes. A credit returns a
 set delay after its request and a fill a set round trip after it, each with
 an optional random addition, which reorders them. Directed runs can hold
 the credits of a slice, hold the fills of a line, release them at a chosen
-cycle or on a chosen lane, and pause all fills.
+cycle or on a chosen lane, and pause all fills. The fills normally take
+lane 0 first. They can also be sent one a cycle on lane 0 or on lane 1 alone,
+or on lanes chosen at random in each cycle, so that a fill reaches an entry
+on either lane whatever lane carried its request.
 
 The model shares the core reset (Integration notes, section 6). At the
 first edge that samples ``rst_n`` low it drops every credit and fill in
@@ -118,7 +121,9 @@ Run                         What it checks                                      
                             other engines passed on with the hop count less      sections 3.4, 4
                             one after exactly 2 ring cycles; responses passed
                             on unchanged; STATUS and the counters in traffic;
-                            a CREDIT_INIT write loads exactly that many credits
+                            STATUS read exactly with one to eight tiles busy
+                            and nothing left to walk; a CREDIT_INIT write
+                            loads exactly that many credits
 ``shapes``                  four 40-byte rows at a 40-byte stride, 40 times;     DR-05;
                             rows narrower than a sector; unaligned bases; zero   Interface,
                             and overlapping strides; box sizes of 0; five        section 3.1
@@ -150,11 +155,14 @@ Run                         What it checks                                      
                             tiles on other slices retire; five slices starved    DR-18; Interface,
                             under load, with at least 1,200 requests per 1000    section 5.4
                             cycles to the others; a credit return swept over
-                            the first refusals of a slice
+                            the first refusals of a slice; four slices of one
+                            bank interleaved, bank by bank, so that every bid
+                            slot is granted; then a credit audit (section 4.1)
 ``full``                    32 tiles busy with fills held (``desc_ready`` low,   DR-19;
                             STATUS and DESC_COUNT read); lines of one bank       Interface,
-                            until its entries are all in flight, and no          section 5.1
-                            request more
+                            until its entries are all in flight, and no          sections 5.1,
+                            request more; three rounds that fill every entry     5.2 and 5.4
+                            of every bank (section 4.2)
 ``resets``                  ring reset alone in traffic (traffic and registers   DR-08, DR-09,
                             kept, packets in reset ignored, the first packet     DR-26; Interface,
                             after it answered); a ring reset drops an open       section 5.3
@@ -166,7 +174,8 @@ Run                         What it checks                                      
                             a core reset; a reset of the minimum length
 ``random +seed=N``          random boxes over a shared region and hot lines,     all of section 3
                             random credit count, round trip and delays with
-                            reordering, held slices, paused fills and ring
+                            reordering, fills on random lanes, held slices,
+                            paused fills and ring
                             traffic; with ``+resets=1`` also a core and a ring
                             reset of random length in traffic
 ==========================  ===================================================  ==================
@@ -174,6 +183,35 @@ Run                         What it checks                                      
 The first transfer after each reset is tested on ``desc_`` and on
 ``ring_in``. The ``credit_`` and ``fill_`` ports cannot be tested so, because
 the crossbar has nothing to return just after a reset.
+
+4.1 Credit audit
+----------------
+
+The audit checks that the block's count for every slice has returned to the
+loaded value after traffic. It holds every credit return and sends one
+descriptor of one-sector lines, with one line more for each slice than the
+loaded count. Each of the 64 slices must then take exactly the loaded count
+of requests. The returns are released afterwards and the traffic drained.
+
+4.2 Entry rounds
+----------------
+
+Each round of the ``full`` run sends 76 distinct lines to each bank with the
+fills paused, which must give exactly 76 entries in flight in every bank.
+The lines of a bank lie on four slices, 19 to a slice, at line strides that
+keep the bank and the slice (532,480 lines) or keep the bank and change the
+slice (768 lines). Walked rows first, both lanes of most cycles carry lines
+of one bank and one slice, so both enqueue to one slice queue in one cycle.
+Walked columns first, the lanes carry two slices of one bank. A second tile
+then adds sector 1 to every line at another priority. Each line must have
+exactly one first request with sector mask ``0001`` at the first tile's
+policy, and one second request with mask ``0010`` and the higher of the two
+policies, whose fill tag names the other request of the first request's
+entry. The fills are then released one a cycle on lane 0 in the first round
+and on lane 1 in the second. The third round has no second tile and takes
+its fills on random lanes. Because each round must find every entry free
+again, an entry that a fill on either lane failed to free is found by the
+round after it.
 
 5. Throughput figures
 =====================

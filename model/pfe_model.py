@@ -23,7 +23,7 @@ SLOT_TO_ARBITER = 2
 GRANT_TO_POP = 2
 GRANT_TO_PINS = 10
 ROUND_TRIP = 190
-FILL_TO_FREE = 9
+FILL_TO_FREE = 10
 STALL_DELAY = 2
 LOOKUP_DELAY = 2
 SKID_PAIRS = 8
@@ -328,6 +328,25 @@ def study(arguments):
     return 0
 
 
+def hash_spread(arguments):
+    """Worst share of one bank over windows of 420 lines (about 210 cycles at
+    two lines a cycle), for one-line rows at every pitch from 1 to 199 lines."""
+    window = 420
+    worst_all = 0.0
+    for pitch in range(1, 200):
+        descriptor = Descriptor(0x12345680, (LINE_BYTES, 1200, 1, 1, 1), (pitch * LINE_BYTES, 0, 0, 0))
+        lines = [line for line, _ in walk(descriptor)]
+        worst = 0.0
+        for start in range(0, len(lines) - window, window // 2):
+            counts = collections.Counter(bank_hash(line) for line in lines[start:start + window])
+            worst = max(worst, max(counts.values()) / window)
+        worst_all = max(worst_all, worst)
+        if arguments.verbose:
+            print("pitch %3d lines  worst bank share %.3f" % (pitch, worst))
+    print("worst bank share over pitches 1 to 199 lines: %.3f (even spread 0.167)" % worst_all)
+    return 0 if worst_all <= arguments.limit else 1
+
+
 def show_walk(arguments):
     descriptor = Descriptor.decode(int(arguments.descriptor, 0))
     for line, mask in walk(descriptor):
@@ -346,6 +365,11 @@ def main():
     entries_study.add_argument("--cycles", type=int, default=20000)
     entries_study.add_argument("--tolerance", type=float, default=5.0)
     entries_study.set_defaults(handler=study)
+
+    spread = commands.add_parser("hash")
+    spread.add_argument("--limit", type=float, default=0.30)
+    spread.add_argument("--verbose", action="store_true")
+    spread.set_defaults(handler=hash_spread)
 
     walk_command = commands.add_parser("walk")
     walk_command.add_argument("descriptor")

@@ -1,0 +1,283 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Faults found in the plan and their cover
+.. ---------------------------------------------------------------------------
+
+==================================
+gulbarga-pfe design review
+==================================
+
+1. Method
+=========
+
+The implementation plan was reviewed against the requirements alone, before
+any design work, by reviewers who had no part in the plan. They worked
+concrete cases through it and kept only faults that they could show with a
+failing case. The plan was then fixed. A second reading of the plan gave the
+cases DR-12 to DR-17, and the changed plan was reviewed again in the same way
+(section 3).
+
+2. Findings
+===========
+
+The table below lists each finding, the fix that the specification took and
+the test or run that covers it. Test names are runs of the top-level
+testbench (gulbarga-pfe test plan) unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - At 64 entries and a 190-cycle round trip an entry is held about 210
+       cycles, so six banks free 6 x 64 / 210 = 1.83 lines a cycle, short of
+       two.
+     - serious
+     - ``ENTRIES`` is the smallest value from 70 to 80 that sustains two lines
+       a cycle in the reference model (Specification, section 9.2).
+     - run record "Entries study"; run ``workload`` (FIGURE
+       lines_per_kcycle, occupancy of each bank)
+   * - DR-02
+     - Lane 0 granted to ``u_bank0`` in cycle G and to ``u_bank2`` in G+2.
+       With one cycle a hop both words reach the centre together and are
+       ORed, so both requests are lost and a credit leaks. Landed reports
+       collide alike.
+     - serious
+     - Each bank delays its insertion by the hops that it lacks, so every
+       chain has one latency to the centre (Specification, section 3.3).
+     - run ``chains``
+   * - DR-03
+     - Two tiles add sectors to two issued entries of one macro in one cycle,
+       which needs two writes to a 1R1W macro. A merge in the cycle of a
+       grant sends the old mask.
+     - serious
+     - The macro holds only fields fixed at allocation. Masks, priority and
+       request state stay in flip-flops, and the request is locked from the
+       cycle before its word is formed (Specification, sections 3.2 and 4).
+     - run ``merges``; bank pipeline model
+   * - DR-04
+     - Tile A's line X allocates in stage 3 while tile B's lookup of X is in
+       stage 2. B misses and allocates a second entry, so X's sectors are
+       requested twice. A fill that frees an entry in the cycle a lookup hits
+       it loses the merged tile.
+     - serious
+     - Stage 2 compares with the stage-3 lanes and forwards into their entry.
+       Fills are applied before merges in the same cycle, and held hits are
+       masked with the valid bits (Specification, section 3.2).
+     - bank pipeline model; runs ``merges`` and ``overlap``
+   * - DR-05
+     - Four 40-byte rows at a 40-byte stride. The walker counts 8 sectors in
+       5 lookups, the bank requests 5 and reports 5 landed, so the counts
+       never match and the tile never retires.
+     - serious
+     - Each bank acknowledges every lookup with the sectors newly added to
+       that tile, and a tile retires when done, acknowledged and landed
+       equals accepted (Specification, section 3.1).
+     - run ``shapes``
+   * - DR-06
+     - ``u_bank1`` is granted slice 7 in cycle 0, and its refreshed bid
+       reaches the arbiter in cycle 5, so the same bid is granted again in
+       cycles 1 to 4 and five credits are spent on one request.
+     - serious
+     - A busy bit for each bank and slot, set by a grant and cleared by the
+       bank's answer (Specification, section 3.1).
+     - credit scoreboard in every run; arbiter unit bench
+   * - DR-07
+     - A bank's four oldest heads are all for slices with no credit. It bids
+       them for about 190 cycles, its array fills, and the walker stops.
+     - serious
+     - A refused slice is marked dry until a credit for it returns, and the
+       bidder offers the oldest heads that are not dry (Specification,
+       section 3.2).
+     - run ``starve``
+   * - DR-08
+     - A core reset in mid-traffic while credits are held. Credits return
+       during and after the reset, so the credit table is wrong whatever it
+       resets to, and a stale fill clears a reused entry.
+     - serious
+     - The crossbar's engine-facing logic shares the core reset (integration
+       notes, section 6), and the bench's crossbar model keeps to it.
+     - run ``resets``
+   * - DR-09
+     - A core reset alone returns the core's copy of the configuration to its
+       defaults while the ring node keeps the old values.
+     - minor
+     - The configuration is held in the core domain only (Specification,
+       section 5.2).
+     - run ``resets`` (ring read after a core reset)
+   * - DR-10
+     - At 72 or 80 entries a request word with separate bank, entry and
+       request fields needs 65 bits.
+     - minor
+     - The fill tag encodes all three in 10 bits (interface, section 3.2).
+     - field checks of the request scoreboard
+   * - DR-11
+     - Two macros stacked on the west edge are 67.2 um tall and do not fit
+       the bank's south half.
+     - minor
+     - The macros stand side by side in the south-west corner
+       (Specification, section 7.2).
+     - floorplan script and the floorplan check in CI
+   * - DR-12
+     - A refused bid stays eligible. The bank replaces it, a credit returns,
+       and the old bid is granted while the slot holds another slice, so the
+       wrong slice is charged.
+     - serious
+     - A refusal sets the busy bit too, and the bit clears only on the
+       bank's answer (Specification, section 3.1).
+     - run ``starve``; protocol model
+   * - DR-13
+     - A third tile's lookup waits on an entry whose last request lands. The
+       plan forbids freeing an entry that a waiting lookup hits, so the lane
+       and the entry wait for each other.
+     - serious
+     - The fill is applied first in the cycle and frees the tile slots, so
+       the waiting lookup merges or reallocates (Specification, section 3.2).
+     - run ``third_tile``; bank pipeline model
+   * - DR-14
+     - Fills leave the centre for ``u_bank0`` in cycle 0 and ``u_bank2`` in
+       cycle 2. The outward hops differ, so both landed reports arrive
+       together and are ORed.
+     - serious
+     - Fills are also delayed by the missing hops, so every bank applies a
+       fill 3 cycles after the centre (Specification, section 3.3).
+     - run ``chains``
+   * - DR-15
+     - Two banks each book the same free acknowledgement slot, and their
+       words are ORed.
+     - serious
+     - Banks queue acknowledgements and insert them only into empty lanes;
+       the tracker takes both chains (Specification, section 3.3).
+     - run ``third_tile``; run ``workload``
+   * - DR-16
+     - A sector landed for tile A is requested again for tile B. Its fill
+       reports it for A a second time, so A retires early.
+     - serious
+     - A fill clears its sectors from every tile mask as it reports them
+       (Specification, section 3.2).
+     - run ``overlap``; bank pipeline model
+   * - DR-17
+     - A credit return reaches the bank before the refusal that it should
+       cancel, so the slice is marked dry for good.
+     - serious
+     - Refusals and returns reach the bank with the same latency, and a
+       return wins in the same cycle (Specification, section 3.2).
+     - run ``starve``; protocol model
+
+3. Review of the changed plan
+=============================
+
+The specification and the interface that carry the fixes above were reviewed
+again in the same way, by a reviewer who had no part in them and read only
+the requirements and those two documents. The table below lists the faults
+that the reviewer showed, and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - A refusal and a credit return for one slice reach the bank together,
+       the slot keeps its slice, and its sequence bit does not change, so the
+       arbiter's busy bit never clears. Two toggles in one cycle cancel alike.
+     - serious
+     - The sequence bit toggles exactly once in every cycle in which the slot
+       is answered or changes, including the case that keeps the slice
+       (Specification, section 3.2).
+     - run ``starve``; protocol model
+   * - DR-19
+     - Lane 1 holds a hit on an entry that is freed, lane 0 reallocates that
+       entry for another line, and lane 1's stale hit bit passes the valid
+       mask again.
+     - serious
+     - A held hit vector is written back masked with the valid bits in every
+       cycle, and the waits for a free entry are stated (Specification,
+       section 3.2).
+     - bank pipeline model; run ``full``
+   * - DR-20
+     - Rows at a pitch of 3, 6, 12 or 24 lines keep ``line mod 3`` constant,
+       so every line falls on two banks and the block sustains 0.76 lines a
+       cycle.
+     - serious
+     - The bank hash sums shifted copies of the address, which spreads every
+       row pitch from 1 to 199 lines with no bank above 26% of the lines
+       (interface, section 3.3).
+     - reference model's walk; run ``workload``
+   * - DR-21
+     - The macro at the core edge of the side-by-side pair has its pin edge
+       against the boundary or against the other macro.
+     - serious
+     - Both macros face east with a pin channel between them (Specification,
+       section 7.2).
+     - floorplan script and the floorplan check
+   * - DR-22
+     - The reduced band runs short of horizontal tracks: about 330 long wires
+       cross the cut west of the centre, 76% of an 11.6 um band's tracks
+       before local routing.
+     - serious
+     - The band is 15% of the die height, which grew with the bank, so the
+       reduced band keeps about 16 um (Specification, section 7.3). A global
+       route of the reduced outline is run before RTL freeze.
+     - reduced-outline global route (run records)
+   * - DR-23
+     - A CREDIT_INIT write while a credit is still out lets the count exceed
+       the crossbar's, and a write of 0 leaves every slice dry for good.
+     - serious
+     - A write is allowed only while the block is idle and every credit has
+       come back, and 0 must not be written (interface, section 4).
+     - run ``registers``
+   * - DR-24
+     - At a round trip of 230 cycles the interface promised two lines a cycle,
+       but an entry is held for the round trip plus the block's own latency.
+     - minor
+     - The bound is stated with the hold time (interface, section 6).
+     - run ``workload``
+   * - DR-25
+     - A grant and three refusals in one bank empty all four slots, which
+       refill one a cycle, so the last refreshed bid takes 7 cycles. A slice
+       back from dry joins the FIFO's tail although its head is the oldest.
+     - minor
+     - A granted slice whose queue still holds entries stays in its slot with
+       its next head, so its next bid reaches the arbiter 5 cycles after the
+       grant. A slice back from dry joins the tail, which the specification
+       states.
+     - run ``workload``; bank unit bench
+   * - DR-26
+     - A ring access in the window before the ring node sees a core reset is
+       passed to the core and answered after the reset without the in-reset
+       bit. A core reset clears the handshake while an answer is crossing.
+     - minor
+     - The core side of the handshake is not reset by the core reset and
+       answers with the in-reset bit while the core is in reset. The
+       remaining windows are stated (interface, section 5.3).
+     - run ``resets``
+   * - DR-27
+     - The L2 port registers at the band's centre are about 90 um from their
+       south pins, and ``ring_out`` on the east edge would need a flop 738 um
+       from the ring node.
+     - minor
+     - The port registers are placed next to their pins, found by query in
+       the floorplan script, and the ring clock has a branch to the east
+       output register.
+     - floorplan check (pin sides and port registers)
+   * - DR-28
+     - The row for both lanes on one line promised one request, but lane 1 is
+       taken a cycle later and can open a second request after a grant.
+     - minor
+     - The row states both outcomes (interface, section 5.4).
+     - run ``merges``
+   * - DR-29
+     - ``ENTRIES`` was fixed at 80 before the study that should choose it.
+     - minor
+     - The study with the block's built latencies chose 76, which the
+       package, the specification and the interface now use.
+     - run record "Entries study"
