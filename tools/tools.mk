@@ -19,7 +19,7 @@ SIM_RUN       = $(SIM) sim
 
 # equivalence
 EQUIV        ?= eqcheck
-EQUIV_RUN     = $(EQUIV) --threads $(THREADS)
+EQUIV_RUN     = $(EQUIV)
 
 # versions, part of the stage stamps
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null; $(PNR) -version 2>/dev/null; \
