@@ -240,7 +240,12 @@ requests across slices and lanes is free.
 ``rst_n`` and ``ring_rst_n`` are each sampled by two flip-flops of their own
 clock. A reset pin must be held low for at least 4 cycles of its clock. Its
 logic leaves reset at the third rising edge after the pin is first sampled
-high, and the first transfer can be accepted at the fourth.
+high. Credits and fills sampled at that edge or later are taken.
+``desc_ready`` rises after that edge, so the first descriptor can be
+accepted at the fourth. The ring node still sees the core as in reset for
+one more cycle after a ring reset, so a ring request sampled at the third
+edge may be answered with the in-reset bit set and data 0, and the first
+ring request should be sent at the fourth edge.
 
 While the core is in reset, ``desc_ready``, ``retire_valid`` and
 ``req_valid`` are low, and the ``credit_`` and ``fill_`` inputs are ignored.

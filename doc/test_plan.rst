@@ -155,29 +155,36 @@ Run                         What it checks                                      
                             tiles on other slices retire; five slices starved    DR-18; Interface,
                             under load, with at least 1,200 requests per 1000    section 5.4
                             cycles to the others; a credit return swept over
-                            the first refusals of a slice; four slices of one
-                            bank interleaved, bank by bank, so that every bid
-                            slot is granted; then a credit audit (section 4.1)
+                            the first refusals of a slice on each credit lane;
+                            four slices of one bank interleaved, bank by bank,
+                            so that every bid slot is granted; then a credit
+                            audit (section 4.1)
 ``full``                    32 tiles busy with fills held (``desc_ready`` low,   DR-19;
                             STATUS and DESC_COUNT read); lines of one bank       Interface,
                             until its entries are all in flight, and no          sections 5.1,
-                            request more; three rounds that fill every entry     5.2 and 5.4
-                            of every bank (section 4.2)
+                            request more; a lookup in the cycle of the last      5.2 and 5.4
+                            fill of every entry of every bank (section 4.2);
+                            four rounds that fill every entry of every bank
+                            (section 4.3); every line looked up twice by one
+                            tile (section 4.4)
 ``resets``                  ring reset alone in traffic (traffic and registers   DR-08, DR-09,
                             kept, packets in reset ignored, the first packet     DR-26; Interface,
                             after it answered); a ring reset drops an open       section 5.3
-                            request; core reset alone in traffic with credits
-                            held and returning (ring answers with the in-reset
-                            bit, registers at their defaults after it, exactly
-                            8 credits a slice, a descriptor taken at the fourth
-                            edge); register reads across the start and end of
-                            a core reset; a reset of the minimum length
+                            request; ring resets of the minimum length at 12
+                            points of an open read, each followed by a read
+                            at the fourth edge; core reset alone in traffic
+                            with credits held and returning (ring answers
+                            with the in-reset bit, registers at their
+                            defaults after it, exactly 8 credits a slice, a
+                            descriptor taken at the fourth edge); register
+                            reads across the start and end of a core reset; a
+                            reset of the minimum length
 ``random +seed=N``          random boxes over a shared region and hot lines,     all of section 3
                             random credit count, round trip and delays with
                             reordering, fills on random lanes, held slices,
-                            paused fills and ring
-                            traffic; with ``+resets=1`` also a core and a ring
-                            reset of random length in traffic
+                            paused fills and ring traffic; with ``+resets=1``
+                            also a core and a ring reset of random length in
+                            traffic
 ==========================  ===================================================  ==================
 
 The first transfer after each reset is tested on ``desc_`` and on
@@ -193,25 +200,63 @@ descriptor of one-sector lines, with one line more for each slice than the
 loaded count. Each of the 64 slices must then take exactly the loaded count
 of requests. The returns are released afterwards and the traffic drained.
 
-4.2 Entry rounds
+4.2 Fill meeting a lookup in every entry
+----------------------------------------
+
+The ``full`` run places a lookup in the cycle of its entry's last fill for
+every entry of every bank. It uses groups of six consecutive lines, which
+fall in the six banks, and tiles of six one-sector rows that look up one
+group. The offset at which a fill meets the lookup is first found at the
+ports. A group is requested by one tile with its fills held, and a second
+tile on the same group is accepted. The held fill of row ``k`` is then
+released ``offset + k`` cycles after that acceptance, for offsets from 1
+upwards. While the fill lands first, the sector is requested again for the
+second tile (Interface, section 5.4), and once the lookup is first it is
+not. The last offset at which the sector is requested again is the one at
+which fill and lookup meet, and the sweep fails unless both outcomes are
+seen for every row. Then 76 groups are requested with their fills held,
+which takes every entry of every bank, and each group is looked up by a
+further tile with the fills placed at those offsets. The entry rounds that
+follow find any entry that this left in use.
+
+4.3 Entry rounds
 ----------------
 
 Each round of the ``full`` run sends 76 distinct lines to each bank with the
 fills paused, which must give exactly 76 entries in flight in every bank.
-The lines of a bank lie on four slices, 19 to a slice, at line strides that
-keep the bank and the slice (532,480 lines) or keep the bank and change the
-slice (768 lines). Walked rows first, both lanes of most cycles carry lines
-of one bank and one slice, so both enqueue to one slice queue in one cycle.
-Walked columns first, the lanes carry two slices of one bank. A second tile
-then adds sector 1 to every line at another priority. Each line must have
-exactly one first request with sector mask ``0001`` at the first tile's
-policy, and one second request with mask ``0010`` and the higher of the two
-policies, whose fill tag names the other request of the first request's
-entry. The fills are then released one a cycle on lane 0 in the first round
-and on lane 1 in the second. The third round has no second tile and takes
-its fills on random lanes. Because each round must find every entry free
-again, an entry that a fill on either lane failed to free is found by the
-round after it.
+CREDIT_INIT is 4 and the credit returns are held until every line has been
+walked, so each slice must take exactly 4 requests in that time and the
+other lines wait in the slice queues. The lines of a bank lie on four
+slices, 19 to a slice, at line strides that keep the bank and the slice
+(532,480 lines) or keep the bank and change the slice (768 lines). Walked
+rows first, both lanes of most cycles carry lines of one bank and one slice,
+so both enqueue to one slice queue in one cycle. Walked columns first, the
+lanes carry two slices of one bank. In the third and fourth rounds half of
+the lines are walked at half the row stride, which alternates between banks
+``b`` and ``b+3`` on one slice, so that one lane alone enqueues in each of
+these banks. The first tile of a line names sector 0 in the first round,
+sector 2 in the second, sectors 1 to 3 in the third and the whole line in
+the fourth. In the first two rounds a second tile then adds the next sector
+to every line at another priority. Each line must have exactly one first
+request with the first tile's sectors at its policy, and one second request
+with the added sector alone and the higher of the two policies, whose fill
+tag names the other request of the first request's entry. The fills are
+released one a cycle on lane 0 in the first round, on lane 1 in the second
+and on random lanes in the last two. Because each round must find every
+entry free again, an entry that a fill on either lane failed to free is
+found by the round after it.
+
+4.4 Two lookups of one tile
+---------------------------
+
+The last part of the ``full`` run walks 76 groups laid out as in section
+4.2 with two tiles of 38 groups. Each tile names sector 0 of every line and
+then, 228 lines later, sector 1. By then the first request of a line has
+normally left, so the second lookup opens the entry's second request for
+the tile that already holds the entry. A line must end with one request holding both
+sectors or two requests with sector 0 and then sector 1 alone, and the run
+prints how many took two. The fills of the first requests land first, and
+the tile must not retire before the second ones.
 
 5. Throughput figures
 =====================
@@ -240,31 +285,34 @@ number of requests in flight, taken from the fill tags.
 ==========
 
 All runs were made with the RTL at 76 entries a bank, built with Verilator
-5.046 (``--binary --timing``) and the kit's model of the clock-gate cell.
-Their results are listed below. The wall times are for one core of the
-build machine.
+5.046 (``--binary --timing``) and the kit's model of the clock-gate cell, by
+the sign-off bench check. Their results are listed below. The wall times
+are for one core of the build machine.
 
 ===============================  ========  ======  =========
 Run                              Cycles    Result  Wall time
 ===============================  ========  ======  =========
-``workload``                     13,021    pass    5.1 s
-``registers``                    5,760     pass    2.0 s
-``shapes``                       1,827     pass    0.7 s
-``overlap``                      11,458    pass    3.9 s
-``third_tile``                   3,584     pass    1.2 s
-``merges``                       8,298     pass    2.8 s
-``chains``                       4,768     pass    1.6 s
-``starve``                       7,819     pass    2.9 s
-``full``                         1,768     pass    0.7 s
-``resets``                       10,962    pass    4.2 s
-``random +seed=1``               6,878     pass    2.6 s
-``random +seed=2 +resets=1``     7,357     pass    2.5 s
+``workload``                     13,029    pass    3.3 s
+``registers``                    6,642     pass    1.5 s
+``shapes``                       1,852     pass    0.6 s
+``overlap``                      11,592    pass    2.7 s
+``third_tile``                   3,609     pass    1.0 s
+``merges``                       8,323     pass    2.4 s
+``chains``                       4,810     pass    1.3 s
+``starve``                       11,911    pass    3.3 s
+``full``                         12,651    pass    3.3 s
+``resets``                       10,962    pass    3.4 s
+``random +seed=1``               8,121     pass    2.4 s
+``random +seed=2 +resets=1``     6,668     pass    1.6 s
 ===============================  ========  ======  =========
 
-The twelve runs take 30.2 s together. The workload gave 1999.9 lines per
-1000 cycles against a bound of 2000, a round trip of 190 cycles, and a mean
-of 63.1 to 63.8 requests in flight in each bank. With five slices starved,
-the others took 1845 requests per 1000 cycles.
+The twelve runs take 100,170 cycles and 26.8 s together. The workload gave
+1999.9 lines per 1000 cycles against a bound of 2000, a round trip of 190
+cycles, and a mean of 63.1 to 63.8 requests in flight in each bank. With
+five slices starved, the others took 1845 requests per 1000 cycles. The
+sweep of section 4.2 found the fills meeting the lookups at offsets of 3
+and 2 cycles for the even and odd rows, and all 456 lines of the following
+pass were requested again. In section 4.4 all 456 lines took two requests.
 
 The main checks were each seen to fail. A behavioural stand-in for the
 block, kept outside the repository, was given one fault at a time and was
@@ -273,6 +321,33 @@ requested twice (``shapes``), an early retire (``overlap``), a tile slot
 reused in the cycle of its retire (``full``) and a priority not raised by a
 merge (``merges``). The stand-in also showed that a ring request open when a
 core reset starts must still be answered, which ``resets`` checks.
+
+6.1 Mutants
+-----------
+
+The sign-off mutant check was run with these twelve runs on the RTL above.
+It caught 26 of the 30 mutants drawn over all modules, where 26 are needed,
+and 18 of the 20 drawn in control logic, where 14 are needed. The six
+survivors are listed below with the reason that the ports do not show them.
+
+=========================================  ==================================================
+Mutant                                     Reason
+=========================================  ==================================================
+``u_lookup`` stall threshold one lower     the bank stops the walker one pair earlier, which
+while the FIFO pops (bank 3)               changes only throughput where one bank backs up
+first stage of the ring node's core        only a request sampled at the third ring edge after
+reset synchronizer without ring reset      a ring reset is answered otherwise, and no such
+                                           packet is sent (section 7)
+request state bit of an opened request     the bit already holds the forced value whenever
+kept (bank 1, entry 34)                    the request is opened
+request 0 state bit set when a request     request 0 is then queued, locked or issued, and
+is opened (bank 2, entry 71)               only a locked one changes, to issued, which the
+                                           entry treats alike
+tile mask also loaded in reset             the tile mask has no reset value and is written at
+(bank 4, entry 30)                         allocation before it is read
+every join also joins entry 49 (bank 0)    a locked request becomes issued early, which the
+                                           entry treats alike
+=========================================  ==================================================
 
 7. Limits
 =========
@@ -284,3 +359,14 @@ where the directed runs order the merges, and elsewhere only as one of the
 tiles' policies. The scan chains are not exercised, and unknown values are
 not seen in a two-state simulation. Gate-level and four-state runs were not
 made with this testbench yet.
+
+The point at which a bank stops the walker is seen only as throughput, and
+throughput is measured only in ``workload``, where the lines are spread over
+the six banks. No ring packet is sent at the third ring edge after a ring
+reset, because the interface gives the fourth as the first edge that
+accepts a transfer. The block answers a request sampled at the third edge
+with the in-reset bit set while the core is running, which the interface
+does not describe. The fill that meets a lookup is placed by the offsets
+found at the ports, so it relies on the block taking equal times for equal
+traffic, and its count of lines requested again is printed rather than
+checked.

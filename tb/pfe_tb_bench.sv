@@ -441,6 +441,19 @@ package pfe_tb_bench_pkg;
       end
     endtask
 
+    task wait_requests(longint target, int limit, string what);
+      longint start = cycle;
+      while (xbar.requests < target) begin
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: request count %0d after %0d cycles, expected %0d",
+                         what, xbar.requests, limit, target));
+          dump_state();
+          return;
+        end
+        @(negedge bus.clk);
+      end
+    endtask
+
     task drain(int limit = 20000);
       longint start = cycle;
       while (desc_queue.size() > 0 || board.outstanding() > 0 || xbar.in_flight_count() > 0) begin
@@ -517,6 +530,19 @@ package pfe_tb_bench_pkg;
       line_t first = next_free_line;
       next_free_line += line_t'(((count + 4095) / 4096 + 1) * 4096);
       return first;
+    endfunction
+
+    // fresh space of 2^size_log lines, aligned to its size
+    function line_t aligned_lines(int size_log);
+      line_t size  = line_t'(1) << size_log;
+      line_t first = (next_free_line + size - 1) & ~(size - 1);
+      next_free_line = first + size;
+      return first;
+    endfunction
+
+    // base of bank b's block in an aligned region of 2^29 lines
+    function line_t bank_base(line_t region, int bank);
+      return find_line(bank, -1, region + (line_t'(bank) << 26));
     endfunction
 
     // =========================================================================

@@ -88,6 +88,16 @@ package pfe_tb_pkg;
     return (tag / 2) % ENTRIES;
   endfunction
 
+  // Line strides that add a multiple of 6 to the bank hash, so they keep the
+  // bank. ROW_LINES adds 2 to the address fields [17:12] and [23:18] alike,
+  // which keeps the slice for up to 32 rows from a base with both fields 0.
+  // COLUMN_LINES adds 12 to the field [11:6], which moves the slice. It keeps
+  // the bank for up to 4 columns from a base whose bits [11:0] are below 1792.
+  localparam longint unsigned ROW_LINES    = 532480;
+  localparam longint unsigned COLUMN_LINES = 768;
+  localparam longint unsigned ROW_BYTES    = ROW_LINES * 128;
+  localparam longint unsigned COLUMN_BYTES = COLUMN_LINES * 128;
+
   // first line at or above start with the given bank and slice (-1 for any)
   function automatic line_t find_line(int bank, int slice, line_t start);
     line_t line = start;
@@ -208,6 +218,7 @@ package pfe_tb_pkg;
     int     credit_jitter = 0;
     bit     fill_pause    = 0;
     bit     lane_swap     = 0;
+    int     fill_lane     = -1;
     bit     hold_slice [SLICES];
     bit     hold_line  [line_t];
 
@@ -231,6 +242,8 @@ package pfe_tb_pkg;
     longint   last_cycle    [line_t];
     int       last_lane     [line_t];
     int       last_priority [line_t];
+    bit [3:0] last_mask     [line_t];
+    int       last_tag      [line_t];
     int       slice_requests [SLICES];
     longint   requests;
     longint   fills;
@@ -280,6 +293,8 @@ package pfe_tb_pkg;
       last_cycle.delete();
       last_lane.delete();
       last_priority.delete();
+      last_mask.delete();
+      last_tag.delete();
       hold_line.delete();
       fill_queue.delete();
       fill_due.delete();
@@ -437,6 +452,8 @@ package pfe_tb_pkg;
       last_cycle[line] = cycle;
       last_lane[line]  = lane;
       last_priority[line] = int'(word[47:45]);
+      last_mask[line]     = mask;
+      last_tag[line]      = tag;
 
       // returns
       if (dropping) begin
@@ -487,14 +504,21 @@ package pfe_tb_pkg;
         fail($sformatf("bench: slice %0d credits above %0d", slice, credit_init));
     endfunction
 
-    // lanes for the next cycle
+    // Lanes for the next cycle. A fill_lane of 0 or 1 sends one fill a cycle
+    // on that lane, and 2 puts each cycle's fills on lanes chosen at random.
     function void next_fills(longint cycle, output bit [1:0] valid, output bit [2*FILL_TAG_W-1:0] tags);
       int taken = 0;
+      int limit = (fill_lane == 0 || fill_lane == 1) ? 1 : 2;
+      int first = int'(lane_swap);
       int lane;
       valid = '0;
       tags  = '0;
-      while (!fill_pause && taken < 2 && fill_queue.size() > 0 && fill_due[0] <= cycle + 1) begin
-        lane = taken ^ int'(lane_swap);
+      if (fill_lane == 0 || fill_lane == 1)
+        first = fill_lane;
+      else if (fill_lane == 2 && !fill_pause && fill_queue.size() > 0 && fill_due[0] <= cycle + 1)
+        first = int'(random_word() % 2);
+      while (!fill_pause && taken < limit && fill_queue.size() > 0 && fill_due[0] <= cycle + 1) begin
+        lane = taken ^ first;
         valid[lane] = 1'b1;
         tags[lane*FILL_TAG_W +: FILL_TAG_W] = FILL_TAG_W'(fill_queue[0]);
         if (taken == 1 && tag_line[fill_queue[0]] == tag_line[tags[(lane^1)*FILL_TAG_W +: FILL_TAG_W]])

@@ -184,6 +184,22 @@ package pfe_tb_tests_pkg;
       expect_idle();
       expect_counters();
 
+      // STATUS with one to eight tiles busy and nothing left to walk
+      xbar.fill_pause = 1'b1;
+      line = fresh_lines(4096);
+      for (int busy = 1; busy <= 8; busy++) begin
+        line = find_line(busy % BANKS, -1, line + 1);
+        send(line_desc(line, busy % 4, 1, busy % 8), tag);
+        wait_requested(line, 4'b0001 << (busy % 4), 200, "registers (busy tiles)");
+        cycles(4);
+        reg_read(REG_STATUS, status);
+        if (status != (busy << 8))
+          fail($sformatf("STATUS %06h with %0d tiles busy and none walked, expected %06h", status, busy, busy << 8));
+      end
+      xbar.fill_pause = 1'b0;
+      drain();
+      expect_idle();
+
       // A CREDIT_INIT write, made idle with every credit back, loads the count
       // of every slice: a slice without returns then takes exactly that many.
       set_credit_init(5);
@@ -677,13 +693,16 @@ package pfe_tb_tests_pkg;
       drain();
 
       // A credit return that reaches the bank in the cycle of a refusal leaves
-      // the slice ready. The return is swept across the first refusals.
+      // the slice ready. The return is swept across the first refusals, on
+      // each credit lane.
       set_credit_init(1);
-      xbar.round_trip = 30;
+      xbar.round_trip = 10;
       xbar.hold_slice[33] = 1'b1;
       send(line_desc(find_line(-1, 33, fresh_lines(4096)), 0, 4), tag);
       wait_retired(tag, 600);
-      for (int offset = 0; offset <= 40; offset++) begin
+      for (int sweep = 0; sweep <= 81; sweep++) begin
+        int offset = sweep % 41;
+        xbar.lane_swap = sweep / 41;
         line = find_line(offset % 6, 33, fresh_lines(4096));
         send(line_desc(line, 0, 4), tag);
         wait_accepted(tag);
@@ -694,7 +713,52 @@ package pfe_tb_tests_pkg;
         wait_requested(line, 4'b1111, 300, "starve (return and refusal)");
         wait_retired(tag, 600);
       end
+      xbar.lane_swap = 1'b0;
+
+      // Four slices of one bank, interleaved, keep all four bid slots of the
+      // bank filled, so every slot of every bank is granted. Every slice must
+      // still hold exactly the loaded count afterwards.
+      set_credit_init(CREDIT_RESET);
+      xbar.round_trip   = 30;
+      xbar.credit_delay = 4;
+      base = aligned_lines(29);
+      for (int b = 0; b < BANKS; b++) begin
+        send(make_desc({bank_base(base, b), 7'd0}, 32, 4, COLUMN_BYTES, 12, ROW_BYTES, .policy(b)), tag);
+        wait_retired(tag, 2000);
+      end
+      credit_audit();
       finish_run();
+    endtask
+
+    // With every return held, each slice takes exactly the count that the
+    // block should hold for it: one-sector lines, one more a slice than that.
+    task credit_audit();
+      line_t base;
+      int    start_requests [SLICES];
+      int    taken;
+
+      xbar.release_all_credits(cycle + 1);
+      drain();
+      while (xbar.credit_queue.size() > 0)
+        @(negedge bus.clk);
+      cycles(4);
+      foreach (start_requests[s]) begin
+        if (xbar.credits[s] != xbar.credit_init)
+          fail($sformatf("bench: slice %0d holds %0d credits before the audit", s, xbar.credits[s]));
+        start_requests[s] = xbar.slice_requests[s];
+        xbar.hold_slice[s] = 1'b1;
+      end
+      base = aligned_lines(29);
+      push(make_desc({base, 7'd0}, 32, SLICES, 128, xbar.credit_init + 1, ROW_BYTES));
+      wait_quiet(4000);
+      foreach (start_requests[s]) begin
+        taken = xbar.slice_requests[s] - start_requests[s];
+        if (taken != xbar.credit_init)
+          fail($sformatf("credit audit: slice %0d took %0d requests without returns, expected %0d",
+                         s, taken, xbar.credit_init));
+      end
+      xbar.release_all_credits(cycle + 1);
+      drain();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -767,7 +831,265 @@ package pfe_tb_tests_pkg;
       $display("full: bank 0 holds %0d entries, %0d tiles outstanding, %0d descriptors waiting",
                xbar.bank_entries[0], board.outstanding(), desc_queue.size());
       xbar.fill_pause = 1'b0;
+      drain();
+
+      // fill and lookup in one cycle in every entry
+      xbar.round_trip   = 10;
+      xbar.credit_delay = 8;
+      fill_meets_lookup();
+
+      // Every entry of every bank in four rounds, each of which must find
+      // all the entries that the round before freed. The fills come back on
+      // lane 0, on lane 1, and then on lanes at random.
+      set_credit_init(4);
+      xbar.round_trip   = 40;
+      entry_round(0, 0, 0, 0, 1, 1'b1);
+      entry_round(1, 1, 1, 2, 1, 1'b1);
+      entry_round(2, 2, 2, 1, 3, 1'b0);
+      entry_round(3, 2, 3, 0, 4, 1'b0);
+      twice_round();
       finish_run();
+    endtask
+
+    // Every line of every bank looked up twice by one tile, for sector 0 and
+    // 228 lines later for sector 1, by which time the first request has
+    // mostly left. The tile must wait for both requests of each line, and
+    // the fills of the first requests land well before those of the second.
+    // The lines are the groups of six used for the fill meeting a lookup.
+    task twice_round();
+      line_t           base = aligned_lines(29);
+      bit [3:0]        lines [line_t];
+      bit [DESC_W-1:0] d;
+      int              split = 0;
+
+      set_credit_init(31);
+      xbar.fill_pause = 1'b1;
+      for (int k = 0; k < 2; k++) begin
+        d = make_desc({base + (line_t'(k) << 24), 7'd0}, 32, 6, 128, 19, ROW_BYTES, 2, COLUMN_BYTES, 2, 32,
+                      .policy(k + 3));
+        walk_desc(d, lines);
+        push(d);
+      end
+      wait_quiet(2000);
+      foreach (lines[l])
+        if (xbar.line_requests[l] == 2 && xbar.last_mask[l] == 4'b0010)
+          split++;
+        else if (xbar.line_requests[l] != 1 || xbar.last_mask[l] != 4'b0011)
+          fail($sformatf("full: line %011h looked up twice by one tile gave %0d requests, the last with mask %04b",
+                         l, xbar.line_requests[l], xbar.last_mask[l]));
+      $display("full: %0d of %0d lines looked up twice by one tile took two requests", split, lines.num());
+      xbar.fill_lane  = 2;
+      xbar.fill_pause = 1'b0;
+      drain();
+      xbar.fill_lane  = -1;
+    endtask
+
+    // A lookup in the cycle of its entry's last fill, for every entry of
+    // every bank. The lines come in groups of six consecutive lines, one in
+    // each bank, looked up by tiles of six one-sector rows. A first sweep
+    // lands the held fills of a group 1 to 40 cycles after such a tile is
+    // accepted, one row a cycle. For each row the latest fill whose sector
+    // is still requested again for the tile is the fill that meets the
+    // lookup. Then 76 groups fill every entry of every bank, and each group
+    // is looked up again with its fills placed at those offsets.
+    task fill_meets_lookup();
+      line_t           base  = aligned_lines(29);
+      line_t           probe = base + (line_t'(1) << 25);
+      line_t           group;
+      int              meet   [6];
+      bit              passed [6];
+      int              tag_a;
+      int              tag_b;
+      int              last;
+      int              again;
+      bit [3:0]        lines [line_t];
+      bit [DESC_W-1:0] d;
+      longint          requests_before;
+
+      // sweep
+      foreach (meet[k]) begin
+        meet[k]   = -1;
+        passed[k] = 1'b0;
+      end
+      for (int offset = 1; offset <= 40 && passed.sum() with (int'(item)) < 6; offset++) begin
+        group = probe + line_t'(offset) * line_t'(ROW_LINES);
+        for (int k = 0; k < 6; k++)
+          xbar.hold_line[group + line_t'(k)] = 1'b1;
+        send(make_desc({group, 7'd0}, 32, 6, 128, .policy(1)), tag_a);
+        for (int k = 0; k < 6; k++)
+          wait_requested(group + line_t'(k), 4'b0001, 200, "full (fill meets lookup)");
+        cycles(4);
+        send(make_desc({group, 7'd0}, 32, 6, 128, .policy(5)), tag_b);
+        wait_accepted(tag_b);
+        for (int k = 0; k < 6; k++)
+          void'(xbar.release_line(group + line_t'(k), accept_cycle[tag_b] + offset + k));
+        wait_retired(tag_a, 400);
+        wait_retired(tag_b, 400);
+        for (int k = 0; k < 6; k++)
+          if (xbar.line_requests[group + line_t'(k)] > 1)
+            meet[k] = offset;
+          else if (meet[k] > 0)
+            passed[k] = 1'b1;
+      end
+      $display("full: fills meet the lookups of rows 0 to 5 at offsets %0d %0d %0d %0d %0d %0d",
+               meet[0], meet[1], meet[2], meet[3], meet[4], meet[5]);
+      foreach (meet[k])
+        if (!passed[k])
+          fail($sformatf("full: no fill offset of row %0d both preceded and followed the lookup", k));
+      last = 0;
+      foreach (meet[k])
+        if (meet[k] + k > last)
+          last = meet[k] + k;
+
+      // every entry of every bank
+      requests_before = xbar.requests;
+      for (int k = 0; k < 2; k++) begin
+        d = make_desc({base + (line_t'(k) << 24), 7'd0}, 32, 6, 128, 19, ROW_BYTES, 2, COLUMN_BYTES, .policy(2));
+        walk_desc(d, lines);
+        foreach (lines[l])
+          xbar.hold_line[l] = 1'b1;
+        push(d);
+      end
+      wait_requests(requests_before + BANKS * ENTRIES, 2000, "full (fill meets lookup)");
+      cycles(10);
+      for (int b = 0; b < BANKS; b++)
+        if (xbar.bank_entries[b] != ENTRIES)
+          fail($sformatf("full: bank %0d has %0d entries in flight, expected %0d", b, xbar.bank_entries[b], ENTRIES));
+      for (int k = 0; k < 2; k++)
+        for (int c = 0; c < 2; c++)
+          for (int r = 0; r < 19; r++) begin
+            group = base + (line_t'(k) << 24) + line_t'(c) * line_t'(COLUMN_LINES) + line_t'(r) * line_t'(ROW_LINES);
+            send(make_desc({group, 7'd0}, 32, 6, 128, .policy(6)), tag_b);
+            wait_accepted(tag_b);
+            for (int row = 0; row < 6; row++)
+              void'(xbar.release_line(group + line_t'(row), accept_cycle[tag_b] + meet[row] + row));
+            cycles(last + 4);
+          end
+      drain();
+      again = 0;
+      foreach (lines[l])
+        again += int'(xbar.line_requests[l] > 1);
+      $display("full: %0d of %0d lines requested again for a tile that met their fill", again, lines.num());
+    endtask
+
+    // Two blocks of 38 lines in each bank, on two slices each, as 19 rows of
+    // one slice in two columns. Walked rows first, both lanes of a cycle
+    // mostly carry one bank and one slice, and columns first they carry two
+    // slices of one bank.
+    function bit [DESC_W-1:0] bank_block(line_t base, bit rows_first, int first, int count, int policy);
+      if (rows_first)
+        return make_desc({base, 7'd0} + 48'(32 * first), 32 * count, 19, ROW_BYTES, 2, COLUMN_BYTES, .policy(policy));
+      return make_desc({base, 7'd0} + 48'(32 * first), 32 * count, 2, COLUMN_BYTES, 19, ROW_BYTES, .policy(policy));
+    endfunction
+
+    // The descriptors of one round, 76 lines in every bank. Patterns 0 and 1
+    // walk two blocks a bank rows or columns first. Patterns 2 and 3 walk one
+    // block a bank rows first, then rows at half the row stride, which
+    // alternate between banks b and b+3 on one slice, so that one lane alone
+    // enqueues in each bank. Pattern 2 starts these rows in banks 0 to 2 and
+    // pattern 3 in banks 3 to 5.
+    task round_descs(line_t region, int pattern, int first, int count, int policy, ref bit [DESC_W-1:0] descs [$]);
+      line_t base;
+      descs.delete();
+      for (int b = 0; b < BANKS; b++) begin
+        base = bank_base(region, b);
+        if (pattern < 2)
+          for (int k = 0; k < 2; k++)
+            descs.push_back(bank_block(base + (line_t'(k) << 24), pattern == 0, first, count, policy));
+        else
+          descs.push_back(bank_block(base, 1'b1, first, count, policy));
+      end
+      if (pattern >= 2)
+        for (int b = 0; b < BANKS / 2; b++) begin
+          base = bank_base(region, b + 3 * (pattern - 2)) + (line_t'(1) << 24) + (line_t'(1) << 30);
+          descs.push_back(make_desc({base, 7'd0} + 48'(32 * first), 32 * count, 38, ROW_BYTES / 2, 2, COLUMN_BYTES,
+                                    .policy(policy)));
+        end
+    endtask
+
+    // One round: every entry of every bank is allocated with the fills held.
+    // With four credits a slice and the returns held, all but the first four
+    // lines of each slice wait in their slice queues until every line is
+    // walked, so nearly every entry is linked into a queue before any is
+    // taken out. The first tile of each line names the sectors first to
+    // first+count-1. A second tile may then add the next sector, which gives
+    // every entry its second request. The fills are then released on the
+    // given lane.
+    task entry_round(int round, int fill_lane, int pattern, int first, int count, bit second_tile);
+      line_t           region = aligned_lines(31);
+      bit [3:0]        lines [line_t];
+      int              first_tag [line_t];
+      int              policy_first  = (3 * round + 1) % 8;
+      int              policy_second = (3 * round + 6) % 8;
+      int              expected_priority;
+      bit [3:0]        first_mask  = 4'((1 << count) - 1) << first;
+      bit [3:0]        second_mask = 4'b0001 << ((first + count) % 4);
+      bit [DESC_W-1:0] descs [$];
+      bit              slices [int];
+      longint          requests_before;
+      string           what;
+
+      what = $sformatf("full (entry round %0d)", round);
+      xbar.fill_pause = 1'b1;
+      requests_before = xbar.requests;
+      round_descs(region, pattern, first, count, policy_first, descs);
+      foreach (descs[i]) begin
+        walk_desc(descs[i], lines);
+        push(descs[i]);
+      end
+      if (lines.num() != BANKS * ENTRIES)
+        fail($sformatf("bench: entry round covers %0d lines", lines.num()));
+      slices.delete();
+      foreach (lines[l])
+        slices[slice_of(l)] = 1'b1;
+      foreach (xbar.hold_slice[s])
+        xbar.hold_slice[s] = 1'b1;
+      while (desc_queue.size() > 0)
+        @(negedge bus.clk);
+      cycles(250);
+      if (xbar.requests - requests_before != slices.num() * xbar.credit_init)
+        fail($sformatf("%s: %0d requests on %0d slices of %0d credits each", what, xbar.requests - requests_before,
+                       slices.num(), xbar.credit_init));
+      xbar.release_all_credits(cycle + 1);
+      wait_requests(requests_before + BANKS * ENTRIES, 4000, what);
+      cycles(30);
+      for (int b = 0; b < BANKS; b++)
+        if (xbar.bank_entries[b] != ENTRIES)
+          fail($sformatf("%s: bank %0d has %0d entries in flight, expected %0d", what, b, xbar.bank_entries[b], ENTRIES));
+      foreach (lines[l]) begin
+        if (!xbar.line_requests.exists(l) || xbar.line_requests[l] != 1 || xbar.last_mask[l] != first_mask ||
+            xbar.last_priority[l] != policy_first)
+          fail($sformatf("%s: line %011h first request count %0d mask %04b priority %0d, expected one with %04b and %0d",
+                         what, l, xbar.line_requests.exists(l) ? xbar.line_requests[l] : 0,
+                         xbar.last_mask.exists(l) ? xbar.last_mask[l] : 4'b0,
+                         xbar.last_priority.exists(l) ? xbar.last_priority[l] : -1, first_mask, policy_first));
+        else
+          first_tag[l] = xbar.last_tag[l];
+      end
+
+      // second tile on every line, at a different priority
+      if (second_tile) begin
+        expected_priority = (policy_second > policy_first) ? policy_second : policy_first;
+        requests_before = xbar.requests;
+        round_descs(region, pattern ^ 1, (first + count) % 4, 1, policy_second, descs);
+        foreach (descs[i])
+          push(descs[i]);
+        wait_requests(requests_before + BANKS * ENTRIES, 4000, what);
+        cycles(30);
+        foreach (first_tag[l])
+          if (xbar.line_requests[l] != 2 || xbar.last_mask[l] != second_mask ||
+              xbar.last_priority[l] != expected_priority || xbar.last_tag[l] != (first_tag[l] ^ 1))
+            fail($sformatf("%s: line %011h second request count %0d mask %04b priority %0d tag %0d, expected %04b, %0d and tag %0d",
+                           what, l, xbar.line_requests[l], xbar.last_mask[l], xbar.last_priority[l],
+                           xbar.last_tag[l], second_mask, expected_priority, first_tag[l] ^ 1));
+      end
+      if (xbar.requests != requests_before + BANKS * ENTRIES)
+        fail($sformatf("%s: %0d requests in the last phase, expected %0d", what, xbar.requests - requests_before, BANKS * ENTRIES));
+
+      xbar.fill_lane  = fill_lane;
+      xbar.fill_pause = 1'b0;
+      drain();
+      xbar.fill_lane  = -1;
     endtask
 
     // ---------------------------------------------------------------------------
@@ -860,6 +1182,31 @@ package pfe_tb_tests_pkg;
       repeat (RING_QUIET) @(negedge bus.ring_clk);
       ring_busy = 1'b0;
       reg_expect(REG_SCRATCH, 24'h3c3c3c, "SCRATCH after a dropped read");
+
+      // A ring reset of the minimum length at each point of an open read,
+      // while the request and acknowledge cross, and a read at the fourth
+      // edge after it. The open read may be answered before the reset.
+      for (int offset = 0; offset < 12; offset++) begin
+        ring_busy = 1'b1;
+        @(negedge bus.ring_clk);
+        ring_expect       = 1'b1;
+        bus.ring_in_valid = 1'b1;
+        bus.ring_in_data  = ring_packet(0, 1'b0, 1'b0, REG_SCRATCH, 0);
+        @(negedge bus.ring_clk);
+        bus.ring_in_valid = 1'b0;
+        repeat (offset) @(negedge bus.ring_clk);
+        bus.ring_rst_n = 1'b0;
+        ring_expect    = 1'b0;
+        repeat (4) @(negedge bus.ring_clk);
+        bus.ring_rst_n = 1'b1;
+        while (ring_high < 3)
+          @(negedge bus.ring_clk);
+        ring_busy = 1'b0;
+        ring_access(1'b0, REG_SCRATCH, 0, data, error, in_reset, 1'b1);
+        if (error || in_reset || data != 24'h3c3c3c)
+          fail($sformatf("ring: read after a ring reset %0d cycles into an open read gave SCRATCH %06h error %b in-reset %b",
+                         offset, data, error, in_reset));
+      end
       drain();
 
       // Core reset alone in traffic, with the credits of one slice held
@@ -1083,6 +1430,7 @@ package pfe_tb_tests_pkg;
           xbar.fill_pause = 1'b0;
         end
         xbar.lane_swap = random_word() % 2;
+        xbar.fill_lane = random_range(-1, 2);
 
         // a core reset of random length in traffic
         if (i == reset_at) begin
