@@ -85,7 +85,7 @@ testbench (gulbarga-pfe test plan) unless stated.
      - serious
      - A busy bit for each bank and slot, set by a grant and cleared by the
        bank's answer (Specification, section 3.1).
-     - credit scoreboard in every run; arbiter unit bench
+     - credit scoreboard in every run; run ``starve`` (credit audit)
    * - DR-07
      - A bank's four oldest heads are all for slices with no credit. It bids
        them for about 190 cycles, its array fills, and the walker stops.
@@ -250,7 +250,7 @@ that the reviewer showed, and what was done.
        its next head, so its next bid reaches the arbiter 5 cycles after the
        grant. A slice back from dry joins the tail, which the specification
        states.
-     - run ``workload``; bank unit bench
+     - runs ``workload`` and ``starve``
    * - DR-26
      - A ring access in the window before the ring node sees a core reset is
        passed to the core and answered after the reset without the in-reset
