@@ -13,6 +13,13 @@ SYNTH_RUN     = $(SYNTH) --run-record $(1).run.json $(SYNTH_SCRIPT)
 PNR          ?= laypnr
 PNR_RUN       = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 
+# clock tree options of the place-and-route tool itself
+# The skew bound keeps the tree builder from spending skew on timing, and the
+# top's tree is built without timing, which cut its hold misses by a factor of
+# five in the trial runs.
+CTS_OPTIONS_pfe_bank := -max_skew 25 -max_sink_slew 70
+CTS_OPTIONS_pfe_top  := -max_skew 25 -max_sink_slew 70 -no_timing
+
 # simulation
 SIM          ?= poppy
 SIM_RUN       = $(SIM) sim
