@@ -91,16 +91,20 @@ synth: synth-bank synth-top
 # Own checks of the built levels
 # =============================================================================
 
-# Negative slack of a stage fails unless the pending list names it.
+include tools/equiv.mk
+include tools/sim.mk
+
+# The stage each level reached, its slack and its router faults fail unless
+# the pending list names them.
 .PHONY: check-slack check-slack-bad
 check-slack:
-	python3 scripts/check_slack.py $(BUILD)/pfe_bank/place.log pfe_bank_placed_setup_slack
-	python3 scripts/check_slack.py $(BUILD)/pfe_top/place.log pfe_top_placed_setup_slack
+	python3 scripts/check_slack.py $(BUILD)/pfe_bank pfe_bank
+	python3 scripts/check_slack.py $(BUILD)/pfe_top pfe_top
 
 # The bad case must fail.
 check-slack-bad:
-	@if python3 scripts/check_slack.py tests/cases/slack_bad/place.log pfe_bank_placed_setup_slack \
-	  --pending /dev/null; then echo "check-slack-bad: the check passed a bad log"; exit 1; fi
+	@if python3 scripts/check_slack.py tests/cases/slack_bad/pfe_bank pfe_bank --pending /dev/null; then \
+	  echo "check-slack-bad: the check passed a bad run"; exit 1; fi
 	@echo "check-slack-bad: failed as expected"
 
 # =============================================================================

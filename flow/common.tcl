@@ -35,29 +35,46 @@ set liberty_releases {
   SEQ     220123.lib
   SIMPLE  211120.lib.gz
 }
-set liberty_files {}
-foreach vt $threshold_flavors {
-  set vt_name [dict get {R RVT L LVT SL SLVT} $vt]
-  dict for {group release} $liberty_releases {
-    lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt_name}_${corner}_nldm_$release
-  }
-}
+set corner_names {SS slow FF fast TT typical}
 
 # The register file has a typical view only, so it is read at every corner and
 # carries the 10% derate of the constraints.
-lappend liberty_files $platform/lib/NLDM/fakeregfile_128x64.lib
-if {$design eq "pfe_top"} {
-  lappend liberty_files $::env(BANK_LIB)
+proc corner_liberty_files {corner} {
+  global platform threshold_flavors liberty_releases design
+  set files {}
+  foreach vt $threshold_flavors {
+    set vt_name [dict get {R RVT L LVT SL SLVT} $vt]
+    dict for {group release} $liberty_releases {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt_name}_${corner}_nldm_$release
+    }
+  }
+  lappend files $platform/lib/NLDM/fakeregfile_128x64.lib
+  if {$design eq "pfe_top"} {
+    lappend files $::env([dict get {SS BANK_LIB FF BANK_FAST_LIB TT BANK_TYPICAL_LIB} $corner])
+  }
+  return $files
 }
 
+# Stages after placement time setup at SS and hold at FF in one session.
+set timing_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+
 proc read_views {} {
-  global tech_lef cell_lefs macro_lefs liberty_files
+  global tech_lef cell_lefs macro_lefs timing_corners corner_names
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
-  foreach lib $liberty_files {
-    read_liberty $lib
+  if {[llength $timing_corners] == 1} {
+    foreach lib [corner_liberty_files $timing_corners] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}[lmap name $timing_corners {dict get $corner_names $name}]
+  foreach name $timing_corners {
+    foreach lib [corner_liberty_files $name] {
+      read_liberty -corner [dict get $corner_names $name] $lib
+    }
   }
 }
 
@@ -84,4 +101,24 @@ proc write_stage {stage} {
   global build_dir
   write_db  $build_dir/$stage.odb
   write_def $build_dir/$stage.def
+}
+
+# ------------------------------------------------------------------------------
+# Stage reports
+# ------------------------------------------------------------------------------
+
+# Setup is judged at the slowest corner loaded and hold at the fastest.
+proc report_stage_timing {stage} {
+  global build_dir
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  report_clock_latency
+  report_clock_skew
+  report_clock_skew -hold
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${stage}_limits.rpt
+  report_checks -path_delay max -format full_clock_expanded -digits 1 > $build_dir/${stage}_setup.rpt
+  report_checks -path_delay min -format full_clock_expanded -digits 1 > $build_dir/${stage}_hold.rpt
+  report_design_area
 }

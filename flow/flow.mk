@@ -54,29 +54,6 @@ $(foreach level,pfe_bank pfe_top,\
   $(eval $(call layout_stage,$(level),place,pdn)))
 
 # ------------------------------------------------------------------------------
-# Bank views
-# ------------------------------------------------------------------------------
-
-# The slow session also writes the abstract.
-$(BUILD)/pfe_bank/views.stamp: FORCE $(BUILD)/pfe_bank/place.odb
-	$(call content_stamp,flow/views.tcl flow/common.tcl flow/settings/pfe_bank.tcl \
-	  $(BUILD)/pfe_bank/place.odb $(call SDC_FILES,pfe_bank),'$(TOOL_VERSIONS)')
-
-$(BANK_SLOW_LIB): $(BUILD)/pfe_bank/views.stamp
-	$(call STAGE_ENV,pfe_bank) CORNER=SS $(PNR_RUN) flow/views.tcl \
-	  > $(BUILD)/pfe_bank/views.slow.log 2>&1 || { tail -n 30 $(BUILD)/pfe_bank/views.slow.log; false; }
-
-$(BANK_FAST_LIB): $(BUILD)/pfe_bank/views.stamp
-	$(call STAGE_ENV,pfe_bank) CORNER=FF $(PNR_RUN) flow/views.tcl \
-	  > $(BUILD)/pfe_bank/views.fast.log 2>&1 || { tail -n 30 $(BUILD)/pfe_bank/views.fast.log; false; }
-
-$(BANK_TYPICAL_LIB): $(BUILD)/pfe_bank/views.stamp
-	$(call STAGE_ENV,pfe_bank) CORNER=TT $(PNR_RUN) flow/views.tcl \
-	  > $(BUILD)/pfe_bank/views.typical.log 2>&1 || { tail -n 30 $(BUILD)/pfe_bank/views.typical.log; false; }
-
-$(BANK_ABSTRACT): $(BANK_SLOW_LIB)
-
-# ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 
@@ -84,6 +61,16 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/picture.tcl
 	DESIGN=$* BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) STAGE=place BANK_LEF=$(BANK_ABSTRACT) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -n 30 $(BUILD)/$*/picture.log; false; }
+
+# ------------------------------------------------------------------------------
+# Placed netlists
+# ------------------------------------------------------------------------------
+
+# The last netlist before the clock tree, with the scan chains stitched, for
+# the equivalence and simulation checks
+$(BUILD)/%/place.v: $(BUILD)/%/place.odb flow/netlist.tcl
+	$(call STAGE_ENV,$*) STAGE=place $(PNR_RUN) flow/netlist.tcl > $(BUILD)/$*/netlist.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$*/netlist.log; false; }
 
 # ------------------------------------------------------------------------------
 # Floorplan check
@@ -137,3 +124,103 @@ layout: place-bank views-bank place-top pictures
 pictures: $(BUILD)/pfe_bank/place.png $(BUILD)/pfe_top/place.png
 check-floorplan: check-floorplan-pfe_bank check-floorplan-pfe_top
 early: early-pfe_bank early-pfe_top
+
+# ==============================================================================
+# Clock tree, routing and finish
+# ==============================================================================
+
+# Stages from the clock tree on time setup at SS and hold at FF in one session.
+# ROUTE_SLACK_FLOOR (ps) lowers the setup floor for detailed routing, for a run
+# that only tries the flow. The tool layer gives the tree builder's own
+# options of each level as CTS_OPTIONS_LEVEL.
+PYTHON_EXE        ?= python3
+ROUTE_SLACK_FLOOR ?=
+BANK_GDS          := $(BUILD)/pfe_bank/final.gds
+ROUTE_ENV          = $(call STAGE_ENV,$(1)) CORNERS="SS FF" BANK_FAST_LIB=$(BANK_FAST_LIB) \
+                     BANK_GDS=$(BANK_GDS) PYTHON_EXE=$(PYTHON_EXE) ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR) \
+                     CTS_OPTIONS="$(CTS_OPTIONS_$(1))"
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+cts_inputs_pfe_bank          =
+cts_inputs_pfe_top           = $(BANK_ABSTRACT) $(BANK_SLOW_LIB) $(BANK_FAST_LIB)
+global_route_inputs_pfe_bank =
+global_route_inputs_pfe_top  = $(cts_inputs_pfe_top)
+route_inputs_pfe_bank        =
+route_inputs_pfe_top         = $(cts_inputs_pfe_top)
+finish_inputs_pfe_bank       = flow/merge_gds.py
+finish_inputs_pfe_top        = flow/merge_gds.py $(cts_inputs_pfe_top) $(BANK_GDS)
+
+# ------------------------------------------------------------------------------
+# Stage rules
+# ------------------------------------------------------------------------------
+
+# $(1) level, $(2) script, $(3) checkpoint written, $(4) checkpoint read
+define routed_stage
+$(BUILD)/$(1)/$(3).stamp: FORCE $(BUILD)/$(1)/$(4).odb $$($(2)_inputs_$(1))
+	$$(call content_stamp,flow/$(2).tcl flow/common.tcl flow/settings/$(1).tcl \
+	  $(BUILD)/$(1)/$(4).odb $$($(2)_inputs_$(1)),'$$(TOOL_VERSIONS)' 'threads=$$(THREADS)' \
+	  'cts_options=$$(CTS_OPTIONS_$(1))')
+
+$(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).stamp
+	$$(call ROUTE_ENV,$(1)) $$(PNR_RUN) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/$(2).log; false; }
+	@grep -E '^(worst slack|tns|setup slack|router violations|antenna violations|merge_gds)' \
+	  $(BUILD)/$(1)/$(2).log || true
+endef
+
+$(foreach level,pfe_bank pfe_top,\
+  $(eval $(call routed_stage,$(level),cts,cts,place))\
+  $(eval $(call routed_stage,$(level),global_route,global_route,cts))\
+  $(eval $(call routed_stage,$(level),route,route,global_route))\
+  $(eval $(call routed_stage,$(level),finish,final,route)))
+
+$(foreach level,pfe_bank pfe_top,\
+  $(eval $(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.v \
+    $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.spef: $(BUILD)/$(level)/final.odb))
+
+# ------------------------------------------------------------------------------
+# Bank views
+# ------------------------------------------------------------------------------
+
+# The top takes the routed bank's views, one corner a session. The slow
+# session also writes the abstract.
+$(BUILD)/pfe_bank/views.stamp: FORCE $(BUILD)/pfe_bank/final.odb
+	$(call content_stamp,flow/views.tcl flow/common.tcl flow/settings/pfe_bank.tcl \
+	  $(BUILD)/pfe_bank/final.odb $(BUILD)/pfe_bank/final.spef $(call SDC_FILES,pfe_bank),'$(TOOL_VERSIONS)')
+
+define bank_view
+$(BUILD)/pfe_bank/views/pfe_bank.$(2).lib: $(BUILD)/pfe_bank/views.stamp
+	$$(call STAGE_ENV,pfe_bank) CORNER=$(1) $$(PNR_RUN) flow/views.tcl \
+	  > $(BUILD)/pfe_bank/views.$(2).log 2>&1 || { tail -n 30 $(BUILD)/pfe_bank/views.$(2).log; false; }
+endef
+
+$(eval $(call bank_view,SS,slow))
+$(eval $(call bank_view,FF,fast))
+$(eval $(call bank_view,TT,typical))
+
+$(BANK_ABSTRACT): $(BANK_SLOW_LIB)
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/picture.tcl
+	DESIGN=$* BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) STAGE=final BANK_LEF=$(BANK_ABSTRACT) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  flow/picture.tcl > $(BUILD)/$*/picture_final.log 2>&1 || { tail -n 30 $(BUILD)/$*/picture_final.log; false; }
+
+.PHONY: cts-bank global-route-bank route-bank final-bank
+.PHONY: cts-top global-route-top route-top final-top
+cts-bank: $(BUILD)/pfe_bank/cts.odb
+global-route-bank: $(BUILD)/pfe_bank/global_route.odb
+route-bank: $(BUILD)/pfe_bank/route.odb
+final-bank: $(BUILD)/pfe_bank/final.odb
+cts-top: $(BUILD)/pfe_top/cts.odb
+global-route-top: $(BUILD)/pfe_top/global_route.odb
+route-top: $(BUILD)/pfe_top/route.odb
+final-top: $(BUILD)/pfe_top/final.odb
+layout: final-bank final-top
+pictures: $(BUILD)/pfe_bank/final.png $(BUILD)/pfe_top/final.png

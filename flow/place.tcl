@@ -33,10 +33,77 @@ puts [format "starting utilization: %.1f%% (%.0f um2 of cells in %.0f um2 of row
   $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}]]
 
 # ------------------------------------------------------------------------------
+# Tied block inputs
+# ------------------------------------------------------------------------------
+
+# Synthesis ties every constant input to one tie cell, and repair then gives
+# each pin a tie cell of its own. The chain inputs of the outer banks are tied
+# at the die's edges, where some 180 such nets a bank overfill the narrow
+# margin, so each block's tied inputs share one tie cell for each value, kept
+# from repair. Scan inputs are left to the chains.
+set tied_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [string match scan_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set master [[$driver getInst] getMaster]
+      if {[$driver isOutputSignal] && [string match TIE* [$master getName]]} {
+        dict lappend tied_pins [list $inst $master [[$driver getMTerm] getName]] $iterm
+      }
+    }
+  }
+}
+
+set old_nets {}
+dict for {key iterms} $tied_pins {
+  lassign $key inst master output
+  set name [$inst getName]_[string tolower [string range [$master getName] 0 4]]
+  set tie [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  [$tie findITerm $output] connect $net
+  foreach iterm $iterms {
+    dict set old_nets [[$iterm getNet] getName] 1
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set_dont_touch [get_nets $name]
+  puts [format "tied inputs: %-24s %4d pins" $name [llength $iterms]]
+}
+foreach name [dict keys $old_nets] {
+  set net [$block findNet $name]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads && ![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Port registers
 # ------------------------------------------------------------------------------
 
 source $flow_dir/port_registers.tcl
+
+# ------------------------------------------------------------------------------
+# Input buffers
+# ------------------------------------------------------------------------------
+
+# Some inputs meet gates on the way to their registers (valids masked by the
+# reset), and every input that switches needs a buffer of its own at the pin.
+buffer_ports -inputs
 
 # ------------------------------------------------------------------------------
 # First global placement and scan chains

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# views.tcl  Abstract and timing view of the placed bank
+# views.tcl  Abstract and timing view of the routed bank
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -8,11 +8,13 @@ source [file join [file dirname [info script]] common.tcl]
 # slow clock-to-output into every view. The constraints leave out the port
 # drivers here, which the timing model would otherwise add to every arc.
 set ::timing_views 1
-set corner_name [dict get {SS slow FF fast TT typical} $corner]
+set ::clock_tree_built 1
+set corner_name [dict get $corner_names $corner]
 file mkdir $build_dir/views
 
-read_stage place
-estimate_parasitics -placement
+read_stage final
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 
 write_timing_model -library_name ${design}_$corner_name $build_dir/views/$design.$corner_name.lib
 if {$corner eq "SS"} {

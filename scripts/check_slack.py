@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# check_slack.py  Negative slack of a stage against the pending list
+# check_slack.py  Stage reached, slack and router faults against pending
 # -----------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
+
+STAGES = ["place", "cts", "global_route", "route", "finish"]
 
 
 def pending_keys(path):
@@ -21,41 +24,86 @@ def pending_keys(path):
     return keys
 
 
+def last_figure(text, pattern):
+    found = re.findall(pattern, text, re.MULTILINE)
+    return float(found[-1]) if found else None
+
+
+class Verdicts:
+    def __init__(self, pending):
+        self.pending = pending
+        self.failures = 0
+
+    def judge(self, met, key, text):
+        listed = key in self.pending
+        if met and not listed:
+            print("PASS  %s: %s" % (key, text))
+        elif met:
+            print("FAIL  %s: %s, met but still in the pending list" % (key, text))
+            self.failures += 1
+        elif listed:
+            print("OPEN  %s: %s (pending)" % (key, text))
+        else:
+            print("FAIL  %s: %s" % (key, text))
+            self.failures += 1
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("log", help="stage log with 'worst slack max' and 'tns max' lines")
-    parser.add_argument("key", help="pending key of this level and stage")
+    parser.add_argument("build", help="the level's build folder")
+    parser.add_argument("level")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
+    verdicts = Verdicts(pending_keys(arguments.pending))
 
+    # stage reached: the last stage whose checkpoint exists
+    reached = None
+    for stage in STAGES:
+        checkpoint = "final.odb" if stage == "finish" else stage + ".odb"
+        if os.path.exists(os.path.join(arguments.build, checkpoint)):
+            reached = stage
+    if reached is None:
+        print("FAIL  %s: no placed checkpoint in %s" % (arguments.level, arguments.build))
+        return 1
+    verdicts.judge(reached == "finish", "%s_flow_stage" % arguments.level,
+                   "flow reached %s" % reached)
+
+    # A log without the figures is a failed check, never a pass.
+    log = os.path.join(arguments.build, reached + ".log")
     try:
-        text = open(arguments.log).read()
+        text = open(log).read()
     except OSError as error:
-        print("FAIL  %s: %s" % (arguments.key, error))
+        print("FAIL  %s: %s" % (arguments.level, error))
         return 1
+    setup = last_figure(text, r"^worst slack max (-?[0-9.]+)")
+    setup_total = last_figure(text, r"^tns max (-?[0-9.]+)")
+    if setup is None or setup_total is None:
+        print("FAIL  %s: no setup figures in %s" % (arguments.level, log))
+        return 1
+    verdicts.judge(setup >= 0, "%s_%s_setup_slack" % (arguments.level, reached),
+                   "setup WNS %.1f ps, TNS %.1f ps at %s" % (setup, setup_total, reached))
 
-    # A log without both figures is a failed check, never a pass.
-    worst = re.findall(r"^worst slack max (-?[0-9.]+)", text, re.MULTILINE)
-    total = re.findall(r"^tns max (-?[0-9.]+)", text, re.MULTILINE)
-    if not worst or not total:
-        print("FAIL  %s: no slack figures in %s" % (arguments.key, arguments.log))
-        return 1
-    wns = float(worst[-1])
-    tns = float(total[-1])
+    # hold is timed from the clock tree on
+    if reached != "place":
+        hold = last_figure(text, r"^worst slack min (-?[0-9.]+)")
+        if hold is None:
+            print("FAIL  %s: no hold figures in %s" % (arguments.level, log))
+            return 1
+        verdicts.judge(hold >= 0, "%s_%s_hold_slack" % (arguments.level, reached),
+                       "hold WNS %.1f ps at %s" % (hold, reached))
 
-    listed = arguments.key in pending_keys(arguments.pending)
-    figure = "setup WNS %.1f ps, TNS %.1f ps" % (wns, tns)
-    if wns < 0 and listed:
-        print("OPEN  %s: %s (pending)" % (arguments.key, figure))
-        return 0
-    if wns < 0:
-        print("FAIL  %s: %s, not in the pending list" % (arguments.key, figure))
-        return 1
-    if listed:
-        print("FAIL  %s: %s, met but still in the pending list" % (arguments.key, figure))
-        return 1
-    print("PASS  %s: %s" % (arguments.key, figure))
-    return 0
+    # router and antenna faults of the detailed route
+    if reached in ("route", "finish"):
+        route_text = open(os.path.join(arguments.build, "route.log")).read()
+        for name in ("router violations", "antenna violations"):
+            count = last_figure(route_text, r"^%s: ([0-9]+)" % name)
+            if count is None:
+                print("FAIL  %s: no '%s' line in route.log" % (arguments.level, name))
+                return 1
+            key = "%s_%s" % (arguments.level, name.replace(" ", "_"))
+            verdicts.judge(count == 0, key, "%d %s" % (count, name))
+
+    return 1 if verdicts.failures else 0
 
 
 if __name__ == "__main__":

@@ -19,9 +19,12 @@ set site_name          asap7sc7p5t
 
 # Both register files stand in the south-west corner, mirrored so that their
 # pins face east. The gap between them is a routing channel for the pins of
-# the western one, and holds no rows.
+# the western one, and holds no rows. The macro is 8.36 um wide, off the M5
+# pitch, so the gap is 8 nm short of 4.32 um to give both macros' pins the
+# same place against the M5 tracks. With the full gap the router left end-of-line
+# faults between the eastern macro's pins and its own M4 supply rails.
 set macro_orientation  MY
-set macro_gap            4.32
+set macro_gap            4.312
 set macro_halo           2.16
 
 set tap_cell           TAPCELL_ASAP7_75t_R
@@ -89,3 +92,42 @@ set port_region_step     0.54
 # setup repair at placement
 set repair_tns_share    100
 set repair_passes        10
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer  BUFx12f_ASAP7_75t_R
+set clock_wire_layer   M5
+
+# The register files' clock pins are taken off the clock net while the tree is
+# built and joined to the nearest register leaf after it, because the tree
+# builder would otherwise give them a branch of their own with its own delay.
+set macro_clock_pins   {rclk wclk}
+
+# repair after the tree, setup at SS and hold at FF
+set hold_margin         10
+set setup_margin         5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_layer_adjustment {M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1}
+set route_iterations     64
+
+# Detailed routing starts only from a global route without overflow and with
+# setup within this many ps of met.
+set route_slack_floor  -20
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# Each flavor's rows take fillers of their own implant.
+set filler_cells       [concat {*}[lmap vt $threshold_flavors {
+  list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}]]
+set gds_files          {asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds}
+set gds_allow_empty    {fakeregfile_*}

@@ -113,7 +113,9 @@ set bump_y0             27.5
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density        0.85
+# The band is a quarter full. At 0.85 the centre ran short of horizontal
+# tracks, and at 0.50 the spread logic missed setup by a further 130 ps.
+set place_density        0.70
 set routing_layers     M2-M7
 set clock_layers       M4-M7
 
@@ -125,3 +127,42 @@ set port_region_step     0.54
 # setup repair at placement
 set repair_tns_share    100
 set repair_passes        10
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The banks' clock pins stay on the tree, which balances them by the insertion
+# delay of their timing views.
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer  BUFx12f_ASAP7_75t_R
+set clock_wire_layer   M5
+set macro_clock_pins   {}
+
+# repair after the tree, setup at SS and hold at FF
+set hold_margin         10
+set setup_margin         5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# The band's horizontal layers carry every long wire of the top, so they keep
+# more of their tracks for global routing than in the bank.
+set route_layer_adjustment {M2 0.15 M3 0.1 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
+set route_iterations     64
+
+# Detailed routing starts only from a global route without overflow and with
+# setup within this many ps of met.
+set route_slack_floor  -20
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# Each flavor's rows take fillers of their own implant.
+set filler_cells       [concat {*}[lmap vt $threshold_flavors {
+  list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}]]
+set gds_files          {asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds}
+set gds_allow_empty    {fakeregfile_*}

@@ -1,0 +1,152 @@
+# ------------------------------------------------------------------------------
+# cts.tcl  Clock trees and repair after them
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage place
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Register-file clock pins
+# ------------------------------------------------------------------------------
+
+set held_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name $macro_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend held_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+# Limits on skew and sink slew are options of the tool, so they come from the
+# tool layer's CTS_OPTIONS.
+set tool_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  {*}$tool_options
+
+# ------------------------------------------------------------------------------
+# Register-file clock pins on the register tree
+# ------------------------------------------------------------------------------
+
+# The leaves are found by walking the tree's buffers from the net that the
+# pin left, so a leaf behind a clock gate is never taken.
+proc register_leaves {root_name} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set nets [list [$block findNet $root_name]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set has_register 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master_name]} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } elseif {[regexp {^(SDF|DFF)} $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set has_register 1
+        }
+      }
+      if {$has_register} {
+        lappend leaves $net
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  return ""
+}
+
+set report [open $build_dir/macro_clock_pins.txt w]
+foreach held $held_pins {
+  lassign $held iterm root_name
+  lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+  set nearest ""
+  foreach leaf [register_leaves $root_name] {
+    set location [driver_location $leaf]
+    if {$location eq ""} {
+      continue
+    }
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "clock tree: no register leaf of $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $nearest
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  puts $report [format "%-48s %s" $pin_name [$nearest getName]]
+  puts "macro clock pin: $pin_name on [$nearest getName]"
+}
+close $report
+
+# ------------------------------------------------------------------------------
+# Constraints with the built tree
+# ------------------------------------------------------------------------------
+
+# Port delays count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+puts "before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage_timing cts
+report_cts -out_file $build_dir/cts.rpt
+
+write_stage cts

@@ -1,0 +1,57 @@
+# ------------------------------------------------------------------------------
+# finish.tcl  Fill, final database, netlist and GDS
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+read_stage route
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Plain fillers only, since decap cells placed after routing can break the
+# spacing to wires.
+filler_placement $filler_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Database, DEF and netlist
+# ------------------------------------------------------------------------------
+
+write_stage final
+
+# Taps and fillers have no logic, so the netlist leaves them out.
+write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $build_dir/final.v
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+set layouts [lmap file $gds_files {file join $platform gds $file}]
+if {$design eq "pfe_top"} {
+  lappend layouts $::env(BANK_GDS)
+}
+set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]
+exec $::env(PYTHON_EXE) $flow_dir/merge_gds.py \
+  --def         $build_dir/final.def \
+  --top         $design \
+  --tech        $platform/KLayout/asap7.lyt \
+  --lef         {*}$lefs \
+  --gds         {*}$layouts \
+  --allow-empty {*}$gds_allow_empty \
+  --out         $build_dir/final.gds >@ stdout 2>@ stderr
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_stage_timing final

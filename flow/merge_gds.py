@@ -1,0 +1,83 @@
+# ------------------------------------------------------------------------------
+# merge_gds.py  Final DEF streamed out with the cells' layouts
+# ------------------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--gds", nargs="+", required=True, help="cell layouts, the first match wins")
+parser.add_argument("--allow-empty", nargs="*", default=[])
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+# ------------------------------------------------------------------------------
+# DEF with the cells taken from their own layouts
+# ------------------------------------------------------------------------------
+
+# The LEF files are given with full paths, because the technology file's own
+# list counts from the DEF's folder and drops the vias without an error when
+# it misses.
+technology = db.Technology()
+technology.load(args.tech)
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = args.lef
+lefdef.macro_resolution_mode = 2
+lefdef.macro_layout_files = args.gds
+
+layout = db.Layout()
+layout.read(args.def_file, options)
+top = layout.cell(args.top)
+if top is None:
+    sys.exit(f"merge_gds: {args.def_file} has no cell {args.top}")
+
+# ------------------------------------------------------------------------------
+# Cells read twice
+# ------------------------------------------------------------------------------
+
+# A block's own GDS carries the kit's cells again, which the reader keeps as
+# copies named CELL$1. Their instances are pointed back at the kit's cell, so
+# that every cell keeps the kit's name.
+copies = []
+for cell in layout.each_cell():
+    base, mark, number = cell.name.rpartition("$")
+    original = layout.cell(base) if mark and number.isdigit() else None
+    if original is not None:
+        copies.append((cell.cell_index(), original.cell_index()))
+for copy, original in copies:
+    for parent in list(layout.cell(copy).each_parent_inst()):
+        parent.inst().cell_index = original
+    layout.delete_cell(copy)
+
+# ------------------------------------------------------------------------------
+# Cells without a layout
+# ------------------------------------------------------------------------------
+
+empty = []
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.is_empty() or cell.is_ghost_cell():
+        if not any(fnmatch.fnmatch(cell.name, pattern) for pattern in args.allow_empty):
+            empty.append(cell.name)
+if empty:
+    sys.exit("merge_gds: no layout for " + " ".join(sorted(empty)))
+
+# ------------------------------------------------------------------------------
+# Stream out
+# ------------------------------------------------------------------------------
+
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.select_cell(top.cell_index())
+layout.write(args.out, save)
+
+cells = len(top.called_cells())
+print(f"merge_gds: {args.out} with {cells} cells under {args.top}")
