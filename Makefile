@@ -108,6 +108,29 @@ check-slack-bad:
 	@echo "check-slack-bad: failed as expected"
 
 # =============================================================================
+# Hand-off views
+# =============================================================================
+
+# GDS, abstract, timing views, netlist, parasitics and constraints of a routed
+# level, gathered in build/handoff/LEVEL/. The top has no abstract or timing
+# views of its own yet.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff handoff-pfe_bank handoff-pfe_top
+handoff: handoff-pfe_bank handoff-pfe_top
+
+handoff-pfe_bank: $(BUILD)/pfe_bank/final.odb $(BANK_SLOW_LIB) $(BANK_FAST_LIB) $(BANK_TYPICAL_LIB)
+	mkdir -p $(HANDOFF)/pfe_bank
+	cp $(BUILD)/pfe_bank/final.gds $(BUILD)/pfe_bank/final.v $(BUILD)/pfe_bank/final.spef \
+	  $(BUILD)/pfe_bank/views/pfe_bank.lef $(BUILD)/pfe_bank/views/pfe_bank.*.lib \
+	  constraints/pfe_bank.*.sdc $(HANDOFF)/pfe_bank/
+
+handoff-pfe_top: $(BUILD)/pfe_top/final.odb
+	mkdir -p $(HANDOFF)/pfe_top
+	cp $(BUILD)/pfe_top/final.gds $(BUILD)/pfe_top/final.v $(BUILD)/pfe_top/final.spef \
+	  constraints/pfe_top.*.sdc $(HANDOFF)/pfe_top/
+
+# =============================================================================
 # Protocol models, outside CI
 # =============================================================================
 

@@ -21,21 +21,27 @@ ports, formats and registers are given in the interface document
 2. Hand-off views
 =================
 
-The views below are built by ``make handoff`` for each revision. Their files
-are generated in the build folder and are not kept in the repository.
+``make handoff`` gathers the views of each routed level in
+``build/handoff/LEVEL/``. They are generated and are not kept in the
+repository. The views of each level are listed below.
 
 =====================  ======================================================
 View                   Contents
 =====================  ======================================================
-GDS                    ``pfe_top`` with the six partitions merged, and
-                       ``pfe_bank`` alone
-LEF                    abstracts of ``pfe_top`` and ``pfe_bank``
-Liberty                timing views of ``pfe_top`` and ``pfe_bank`` at the
-                       SS, TT and FF corners, one corner a file
-Netlist                final Verilog netlists of both levels
-SPEF                   extracted parasitics of both levels, one corner a file
-SDC                    the constraints of both modes of both levels
+GDS                    ``final.gds``, the level with its cells, and at the top
+                       the six partitions, merged
+LEF                    ``pfe_bank.lef``, the partition's abstract
+Liberty                ``pfe_bank.slow.lib``, ``.typical.lib`` and
+                       ``.fast.lib``, one corner a file, written from an SDC
+                       without driving cells
+Netlist                ``final.v``, the routed netlist without taps and fill
+SPEF                   ``final.spef``, extracted parasitics
+SDC                    the constraints of both modes
 =====================  ======================================================
+
+The partition's views are built. The top stops at global routing, which is
+listed as open, so its routed views, and an abstract and timing views of the
+top for the chip, do not exist yet.
 
 3. Clocks
 =========

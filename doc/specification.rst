@@ -90,9 +90,9 @@ twice only when it holds two credits, and rotates its priority for fairness.
 It refuses every other valid bid that is not busy and whose slice holds no
 credit. It updates the credit table with the grants and with the credits
 returned on the L2 port in the same cycle. The returns, and a CREDIT_INIT
-load, first pass one register stage next to the arbiter that holds each
-returned slice decoded, because the L2 port registers sit at the south pins
-about 120 um away. The credit counts hold the previous cycle's total, and
+load, first cross the 120 um from the L2 port registers at the south pins in
+a register stage of their own, and then pass one more stage next to the
+arbiter that holds each returned slice decoded. The credit counts hold the previous cycle's total, and
 only the flags for one credit and for two credits wait for this cycle's
 grants, through a final multiplexer steered by the two grant lanes. Lane 1
 is the first bank after lane 0's bank that holds a compatible bid, so it
@@ -253,7 +253,7 @@ fill at the ``fill_`` pins to the fill's application   9
 in its bank
 fill at the ``fill_`` pins to its landed report at     15
 the centre
-credit at the ``credit_`` pins to its use by the       3
+credit at the ``credit_`` pins to its use by the       4
 arbiter and its broadcast to the banks
 =====================================================  ========
 
@@ -346,23 +346,24 @@ section 11.3.
 7.1 Outline
 -----------
 
-The die is long and thin, about 7:1, and its size follows from the bank. The
-bank's 9,650 um2 of standard cells after the scan swap in run R03, at 62%,
-with the two macros, their halos and the pin channel between them, gave a
-partition of 148.4 by 118.8 um. The array has since shrunk to 8,915 um2
-(run R07), which starts at 56.9% in that outline, so the outline is to be
-set again. Six of them, five channels of 11.88 um and two edge
-margins of 2.69 um give a die 955.1 um wide. The band is 15% of the die's
-height, so the die is 142.3 um tall (6.7:1) and the band 21.3 um. The
-figures below are from run R07 (run record "Top placement closure"). The
-band's figure counts the rows of the centre channel with the band's.
+The die is long and thin and its size follows from the bank. The bank's
+8,915 um2 of standard cells after the scan swap, at 62%, with the two
+macros, their halos and the pin channel between them, give a partition of
+137.2 by 118.8 um. Six of them, five channels of 11.88 um and two edge
+margins of 2.69 um give a die 887.7 um wide. The band is 15% of the die's
+height, so the die is 142.3 um tall and the band 21.3 um. The outline is
+6.2:1, short of the specification's 7:1 because the bank came out taller
+than wide. A bank of 148.4 by 109.1 um gives 7.3:1, but its placed top
+missed setup by 90 ps on the credit wire (run R11) and was not taken. The
+figures below are from run R10 (run record "First clock tree and routing").
+The band's figure counts the rows of the centre channel with the band's.
 
 =========  ==========================  ====================
 Region     Size                        Starting utilization
 =========  ==========================  ====================
-die        955.1 by 142.3 um
-band       955.1 by 21.3 um, north     23.8% (target 46%)
-bank       148.4 by 118.8 um, six      56.9% (target 62%)
+die        887.7 by 142.3 um
+band       887.7 by 21.3 um, north     25.5% (target 46%)
+bank       137.2 by 118.8 um, six      62.0% (target 62%)
 channels   11.88 um
 =========  ==========================  ====================
 
@@ -412,6 +413,13 @@ wires take 43% of them. The reduced band of about 15.6 um has about 320 and
 240, and the same wires take 58%. The request, landed and fill traffic would
 add about 200 more wires at the centre, so it runs through the banks
 (section 3.3).
+
+The first global route of the top (run record "First clock tree and
+routing") found that these long wires are not the band's limit. About
+1,160 nets cross the band's busiest vertical cut against about 1,080
+tracks (run R10), because the nets inside the walker, tracker and arbiter run along
+the band wherever their logic stands. The band therefore needs about 10% to 25%
+more horizontal tracks, and the top does not yet route. This is open.
 
 Every port register of the top is placed next to its pin: each port's
 register is found by query (the flip-flop that the input drives, or that
@@ -491,7 +499,8 @@ figures below are from run R07 (run records "First synthesis and trial
 placement" and "Top placement closure").
 
 The cell area is that of the placed netlist before timing repair, with scan
-flops and taps and without the macros.
+flops and taps and without the macros (run R10 for the bank, R07 for the
+top).
 
 =========  =======  =========  ===========  ==============================
 Level      Cells    Registers  Cell area    Estimate

@@ -135,10 +135,31 @@ module pfe_arbiter
   // Credit return registers
   // ===========================================================================
 
-  // The returns come from the L2 port registers at the south pins. They are
-  // registered again here, decoded, so that the wire and the decode stay out
-  // of the credit loop. A CREDIT_INIT load takes the same stage to keep its
+  // The returns come from the L2 port registers at the south pins, about
+  // 120 um away. They cross that wire in a register stage of their own, and
+  // are then registered again, decoded, so that the decode stays out of the
+  // credit loop too. A CREDIT_INIT load takes the same stages to keep its
   // order with the returns.
+  logic [1:0]           transfer_valid;
+  logic [2*SLICE_W-1:0] transfer_slice;
+  logic                 transfer_load;
+  logic [CREDIT_W-1:0]  transfer_init;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      transfer_valid <= '0;
+      transfer_load  <= 1'b0;
+    end else begin
+      transfer_valid <= credit_valid;
+      transfer_load  <= credit_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    transfer_slice <= credit_slice;
+    transfer_init  <= credit_init;
+  end
+
   logic [SLICES-1:0]    return_hit [2];
   logic [1:0]           return_valid;
   logic [2*SLICE_W-1:0] return_slice;
@@ -151,19 +172,19 @@ module pfe_arbiter
       return_hit   <= '{default: '0};
       load_q       <= 1'b0;
     end else begin
-      return_valid <= credit_valid;
-      load_q       <= credit_load;
+      return_valid <= transfer_valid;
+      load_q       <= transfer_load;
       for (int lane = 0; lane < 2; lane++) begin
         for (int s = 0; s < SLICES; s++) begin
-          return_hit[lane][s] <= credit_valid[lane] & (credit_slice[SLICE_W*lane +: SLICE_W] == SLICE_W'(s));
+          return_hit[lane][s] <= transfer_valid[lane] & (transfer_slice[SLICE_W*lane +: SLICE_W] == SLICE_W'(s));
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    return_slice <= credit_slice;
-    init_q       <= credit_init;
+    return_slice <= transfer_slice;
+    init_q       <= transfer_init;
   end
 
   // ===========================================================================

@@ -12,8 +12,8 @@ gulbarga-pfe runs
 Every run that decided something is listed below, newest last. Slacks are
 setup slacks at the SS corner (952 ps, 30 ps uncertainty, 5% derates) from
 the flow's own timer, after placement with ideal clocks unless the stage
-says otherwise. Hold, overflow and DRC need a clock tree and routing, which
-no run in this table reached, so they are given as a dash. Area is the
+says otherwise. Hold is at the FF corner from the clock tree on. A dash
+marks a figure that the stage does not give. Area is the
 standard-cell area of the level (scan flops and taps included) against its
 rows, with the starting utilization in parentheses. The source column gives
 the commit whose files the run used, or the commit that the run's change
@@ -155,6 +155,85 @@ went into.
      - --
      - 4,758 um2 (23.8%)
      - Top placement closure
+
+   * - R08
+     - 6c5d9af
+     - bank
+     - route
+     - +13.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - routed
+     - First clock tree and routing
+   * - R08
+     - 6c5d9af
+     - top
+     - global route
+     - -95
+     - --
+     - -70
+     - 1,093 nets on 1,021 tracks
+     - --
+     - density 0.70
+     - First clock tree and routing
+   * - R09
+     - 6c5d9af with a centre region
+     - top
+     - global route
+     - -98 (-486.8 placed)
+     - -38.6
+     - +3.4
+     - 1,107 nets on 1,012 tracks
+     - --
+     - region dropped
+     - First clock tree and routing
+
+   * - R10
+     - the commit after 6c5d9af that sets the bank to 137.2 um
+     - bank
+     - route
+     - +31.5
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 8,915 um2 (62.0%)
+     - First clock tree and routing
+   * - R10
+     - same
+     - top
+     - global route
+     - -70.7 (+10.8 placed)
+     - -20.3
+     - -75.1
+     - 1,161 nets on 1,077 tracks
+     - --
+     - 4,762 um2 (25.5%)
+     - First clock tree and routing
+   * - R11
+     - same, with a bank of 148.4 by 109.1 um
+     - bank
+     - route
+     - +11.0
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 8,910 um2 (62.5%)
+     - First clock tree and routing
+   * - R11
+     - same, with a bank of 148.4 by 109.1 um
+     - top
+     - placement
+     - -90.0
+     - -0.7
+     - --
+     - --
+     - --
+     - 4,772 um2 (26.0%)
+     - First clock tree and routing
 
 2. Studies
 ==========

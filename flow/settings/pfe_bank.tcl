@@ -9,10 +9,10 @@ set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* *_SL}
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# 76 entries: 9,390 um2 of cells from synthesis, about 9,700 with scan flops
-# and taps, at 62% over the rows beside the register files. The width is
+# 76 entries: 8,915 um2 of cells with scan flops and taps at 62% over the
+# rows beside the register files. The width is a whole number of sites and
 # 0.024 um off the M5 grid, so that mirrored copies at the top land on track.
-set die_width          148.392
+set die_width          137.160
 set die_height         118.80
 set core_margin          2.16
 set site_name          asap7sc7p5t
