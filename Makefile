@@ -145,4 +145,4 @@ include model/model.mk
 all: synth $(LAYOUT_GOALS)
 
 clean:
-	rm -rf $(BUILD)/pfe_bank $(BUILD)/pfe_top
+	rm -rf $(BUILD)/pfe_bank $(BUILD)/pfe_top $(BUILD)/pfe_top_reduced

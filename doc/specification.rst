@@ -480,13 +480,19 @@ from 70 to 80 that sustains two lines a cycle with the bank hash's imbalance
 ====================
 
 The north neighbour takes a strip of 4% of the die height along the north
-edge. The banks' layouts and abstracts stay frozen and the banks keep their
-places, so the strip comes out of the band, which becomes about 11.6 um tall
-and starts near 63% utilization. The top is floorplanned, placed and routed
-again from the base's netlist, with only buffering and sizing changed, and
-its clock tree may be rebuilt. South, east and west pins keep their
-coordinates. North pins keep their order and x positions and move down with
-the edge.
+edge, 5.69 um of the 142.29 um. The banks' layouts and abstracts stay frozen
+and the banks keep their places, so the strip comes out of the band, which
+becomes 15.64 um tall. The top is floorplanned, placed and routed again from
+the base's netlist, with only buffering and sizing changed, and its clock
+tree may be rebuilt. South, east and west pins keep their coordinates
+exactly, and north pins keep their x positions and order and move down with
+the edge. The floorplan script copies every pin from the base's floorplan
+for this, and a pin comparison of the two placed layouts checks it.
+
+The reduced top starts at 35.4%, against the specification's 63%, because
+the base band starts at 25.5%. Its global route is worse than the base's
+(run record "First clock tree and routing"), so the reduced revision waits
+for the taller band as well.
 
 11. Verification
 ================

@@ -112,33 +112,101 @@ proc port_names {patterns} {
   return [lsort -unique -dictionary $names]
 }
 
-set centre [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names [port_names $north_pins] \
-  -region top:[expr {$centre - $north_span / 2}]-[expr {$centre + $north_span / 2}]
+# The reduced top takes its pins from the base floorplan. South, east and
+# west pins keep their shapes, and north pins move down with the edge by the
+# strip, so the pin placer never sees the reduced outline.
+proc copy_base_pins {block def_file drop} {
+  set tech    [ord::get_db_tech]
+  set file    [open $def_file]
+  set in_pins 0
+  set copied  0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> - - - die_top]} {
+      continue
+    }
+    if {[regexp {^PINS } $line]} {
+      set in_pins 1
+      continue
+    }
+    if {!$in_pins} {
+      continue
+    }
+    if {[regexp {^END PINS} $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+      set shapes {}
+      continue
+    }
+    if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+      lappend shapes [list $layer $x0 $y0 $x1 $y1]
+      continue
+    }
+    if {![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> - x y orientation]} {
+      continue
+    }
+    if {$orientation ne "N"} {
+      error "base pin $name: orientation $orientation"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "base pin $name: no such port"
+    }
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      set y_pin [expr {$y + $y1 >= $die_top ? $y - $drop : $y}]
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] \
+        [expr {$x + $x0}] [expr {$y_pin + $y0}] [expr {$x + $x1}] [expr {$y_pin + $y1}]
+      $bpin setPlacementStatus PLACED
+    }
+    incr copied
+  }
+  close $file
 
-if {$design eq "pfe_bank"} {
-  # chain pins in pairs, highest bit first from the top
-  set y $chain_pin_top
-  foreach {west east} $chain_pins {
-    set west_names [lreverse [port_names [list $west $west\[*\]]]]
-    set east_names [lreverse [port_names [list $east $east\[*\]]]]
-    foreach west_name $west_names east_name $east_names {
-      place_pin -pin_name $west_name -layer $pin_layer_hor -location [list 0 $y] \
-        -force_to_die_boundary
-      place_pin -pin_name $east_name -layer $pin_layer_hor -location [list $die_width $y] \
-        -force_to_die_boundary
-      set y [expr {$y - $chain_pin_pitch}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+      error "port [$bterm getName]: no pin in the base floorplan"
     }
   }
-} else {
-  set_io_pin_constraint -pin_names [port_names $south_pins] \
-    -region bottom:[expr {$centre - $south_span / 2}]-[expr {$centre + $south_span / 2}]
-  set_io_pin_constraint -pin_names [port_names $west_pins] \
-    -region left:$side_pin_low-$side_pin_high
-  set_io_pin_constraint -pin_names [port_names $east_pins] \
-    -region right:$side_pin_low-$side_pin_high
+  puts "pins: $copied copied from the base floorplan"
 }
 
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+if {$design eq "pfe_top" && $revision eq "reduced"} {
+  set drop [expr {round(($base_height - $die_height) * [$block getDbUnitsPerMicron])}]
+  copy_base_pins $block $::env(BASE_FLOORPLAN) $drop
+} else {
+  set centre [expr {$die_width / 2.0}]
+  set_io_pin_constraint -pin_names [port_names $north_pins] \
+    -region top:[expr {$centre - $north_span / 2}]-[expr {$centre + $north_span / 2}]
+
+  if {$design eq "pfe_bank"} {
+    # chain pins in pairs, highest bit first from the top
+    set y $chain_pin_top
+    foreach {west east} $chain_pins {
+      set west_names [lreverse [port_names [list $west $west\[*\]]]]
+      set east_names [lreverse [port_names [list $east $east\[*\]]]]
+      foreach west_name $west_names east_name $east_names {
+        place_pin -pin_name $west_name -layer $pin_layer_hor -location [list 0 $y] \
+          -force_to_die_boundary
+        place_pin -pin_name $east_name -layer $pin_layer_hor -location [list $die_width $y] \
+          -force_to_die_boundary
+        set y [expr {$y - $chain_pin_pitch}]
+      }
+    }
+  } else {
+    set_io_pin_constraint -pin_names [port_names $south_pins] \
+      -region bottom:[expr {$centre - $south_span / 2}]-[expr {$centre + $south_span / 2}]
+    set_io_pin_constraint -pin_names [port_names $west_pins] \
+      -region left:$side_pin_low-$side_pin_high
+    set_io_pin_constraint -pin_names [port_names $east_pins] \
+      -region right:$side_pin_low-$side_pin_high
+  }
+
+  place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+}
 
 write_stage floorplan

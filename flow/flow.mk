@@ -224,3 +224,71 @@ route-top: $(BUILD)/pfe_top/route.odb
 final-top: $(BUILD)/pfe_top/final.odb
 layout: final-bank final-top
 pictures: $(BUILD)/pfe_bank/final.png $(BUILD)/pfe_top/final.png
+
+# ==============================================================================
+# Reduced revision of the top
+# ==============================================================================
+
+# REVISION=reduced gives the north neighbour a strip of the top's height. Its
+# stages run from the base's netlist and take their pins from the base's
+# floorplan, and their checkpoints go to a folder of their own.
+REDUCED           := $(BUILD)/pfe_top_reduced
+REDUCED_ENV        = $(call STAGE_ENV,pfe_top) BUILD_DIR=$(REDUCED) REVISION=reduced \
+                     BASE_FLOORPLAN=$(BUILD)/pfe_top/floorplan.def
+REDUCED_ROUTE_ENV  = $(call ROUTE_ENV,pfe_top) BUILD_DIR=$(REDUCED) REVISION=reduced
+
+$(BUILD)/pfe_top/floorplan.def: $(BUILD)/pfe_top/floorplan.odb
+
+floorplan_inputs_reduced = $(floorplan_inputs_pfe_top) $(BUILD)/pfe_top/floorplan.def
+
+# $(1) script, $(2) checkpoint written, $(3) checkpoint read, $(4) stage inputs,
+# $(5) environment
+define reduced_stage
+$(REDUCED)/$(2).stamp: FORCE $(if $(3),$(REDUCED)/$(3).odb) $(4)
+	$$(call content_stamp,flow/$(1).tcl flow/common.tcl flow/settings/pfe_top.tcl \
+	  $(if $(3),$(REDUCED)/$(3).odb) $(4),'$$(TOOL_VERSIONS)' 'threads=$$(THREADS)' \
+	  'revision=reduced' 'cts_options=$$(CTS_OPTIONS_pfe_top)')
+
+$(REDUCED)/$(2).odb: $(REDUCED)/$(2).stamp
+	$$($(5)) $$(PNR_RUN) flow/$(1).tcl > $(REDUCED)/$(1).log 2>&1 \
+	  || { tail -n 30 $(REDUCED)/$(1).log; false; }
+	@grep -E '^(starting utilization|scan|pins|worst slack|tns|setup slack|router violations)' \
+	  $(REDUCED)/$(1).log || true
+endef
+
+$(eval $(call reduced_stage,floorplan,floorplan,,$$(floorplan_inputs_reduced),REDUCED_ENV))
+$(eval $(call reduced_stage,scan_swap,scan_swap,floorplan,$$(scan_swap_inputs_pfe_top),REDUCED_ENV))
+$(eval $(call reduced_stage,pdn,pdn,scan_swap,$$(pdn_inputs_pfe_top),REDUCED_ENV))
+$(eval $(call reduced_stage,place,place,pdn,$$(place_inputs_pfe_top),REDUCED_ENV))
+$(eval $(call reduced_stage,cts,cts,place,$$(cts_inputs_pfe_top),REDUCED_ROUTE_ENV))
+$(eval $(call reduced_stage,global_route,global_route,cts,$$(global_route_inputs_pfe_top),REDUCED_ROUTE_ENV))
+
+$(BUILD)/pfe_top/place.def: $(BUILD)/pfe_top/place.odb
+$(REDUCED)/place.def: $(REDUCED)/place.odb
+
+# ------------------------------------------------------------------------------
+# Pins of the two revisions
+# ------------------------------------------------------------------------------
+
+# South, east and west pins must not move, and north pins keep their x and
+# their order.
+.PHONY: check-pins check-pins-bad
+check-pins: $(BUILD)/pfe_top/place.def $(REDUCED)/place.def
+	python3 scripts/compare_pins.py $(BUILD)/pfe_top/place.def $(REDUCED)/place.def
+
+# The bad case must fail on each pin that it moved, and on nothing else.
+PINS_BAD_CASE := tests/cases/pins_bad
+check-pins-bad:
+	@mkdir -p $(BUILD)/checks
+	@if python3 scripts/compare_pins.py $(PINS_BAD_CASE)/base.def $(PINS_BAD_CASE)/reduced.def \
+	  > $(BUILD)/checks/pins_bad.log 2>&1; then \
+	  echo "check-pins-bad: the check passed moved pins"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/checks/pins_bad.log | sed 's/:.*//' > $(BUILD)/checks/pins_bad.found || true
+	@diff $(PINS_BAD_CASE)/expected.txt $(BUILD)/checks/pins_bad.found
+	@echo "check-pins-bad: failed as expected on $$(wc -l < $(PINS_BAD_CASE)/expected.txt) pins"
+
+.PHONY: floorplan-top-reduced place-top-reduced cts-top-reduced global-route-top-reduced
+floorplan-top-reduced: $(REDUCED)/floorplan.odb
+place-top-reduced: $(REDUCED)/place.odb
+cts-top-reduced: $(REDUCED)/cts.odb
+global-route-top-reduced: $(REDUCED)/global_route.odb

@@ -13,8 +13,8 @@ Run R08 took the bank of commit 20749f4 through its clock tree, repair,
 global and detailed routing, fill and GDS merge, and the top through its
 clock tree to global routing, on the stage scripts of commit 6c5d9af. Run
 R09 tried a region that held the top's logic at the centre of the band.
-Runs R10 and R11 set the bank's outline again and moved the credit wire out
-of the arbiter's input stage.
+Runs R10 and R11, on the files of commit 9aacd66, set the bank's outline
+again and moved the credit wire out of the arbiter's input stage.
 
 2. Bank
 =======
@@ -102,7 +102,34 @@ Run R11 tried a wider and shorter bank (148.4 by 109.1 um), which gives the
 die 7.3:1. The bank routed clean at 62.5%, but the placed top missed by
 90 ps on the credit transfer registers, so R10's outline was kept at 6.2:1.
 
-5. Next
+5. Reduced outline (R12)
+========================
+
+Run R12 placed and globally routed the reduced top from the base's netlist
+and the routed bank's views of commit 9aacd66. The figures of both
+revisions are listed below.
+
+=========================  =====================  =======================
+Figure                     Base (R10)             Reduced (R12)
+=========================  =====================  =======================
+die height                 142.290 um             136.598 um
+band height                21.330 um              15.638 um
+starting utilization       25.5%                  35.4%
+placed setup WNS           +10.8 ps               -525.9 ps
+setup after clock tree     -70.7 ps               -143.6 ps
+hold after clock tree      -75.1 ps               +6.5 ps
+global route               1,161 nets on          1,963 nets on
+                           1,077 tracks           1,539 tracks
+=========================  =====================  =======================
+
+The reduced placement put the credit transfer registers 270 um east of the
+credit pins, with an unbuffered wire, so the credit wire that R10 fixed in
+the base failed again. The pin comparison of the two placed layouts passed:
+374 north, 166 south, 41 east and 43 west pins, the die 5.692 um (4.00%)
+shorter at the north edge, and the six banks at the same coordinates. Its
+bad case fails on its seven faults.
+
+6. Next
 =======
 
 The band needs about 25% more horizontal tracks at its busiest cut. A

@@ -191,7 +191,7 @@ went into.
      - First clock tree and routing
 
    * - R10
-     - the commit after 6c5d9af that sets the bank to 137.2 um
+     - 9aacd66
      - bank
      - route
      - +31.5
@@ -233,6 +233,18 @@ went into.
      - --
      - --
      - 4,772 um2 (26.0%)
+     - First clock tree and routing
+
+   * - R12
+     - 9aacd66, reduced outline
+     - top
+     - global route
+     - -143.6 (-525.9 placed)
+     - -67.4
+     - +6.5
+     - 1,963 nets on 1,539 tracks
+     - --
+     - 4,750 um2 (35.4%)
      - First clock tree and routing
 
 2. Studies

@@ -35,7 +35,21 @@ set macro_halo           1.08
 set band_share           0.15
 set strip_share          0.04
 set die_width          [format %.3f [expr {2 * $edge_margin + $banks * $bank_width + ($banks - 1) * $channel_width}]]
-set die_height         [format %.3f [expr {round(($bank_bottom + $bank_height) / (1 - $band_share) / $row_height) * $row_height}]]
+set base_height        [format %.3f [expr {round(($bank_bottom + $bank_height) / (1 - $band_share) / $row_height) * $row_height}]]
+
+# revision, base or reduced
+set revision           [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+if {$revision ni {base reduced}} {
+  error "revision $revision: base or reduced"
+}
+
+# The strip is rounded up to the 1 nm grid, so the neighbour gets at least
+# its 4%. Banks, rows and pins below it stay where the base has them.
+set strip_height       [format %.3f [expr {ceil($strip_share * $base_height * 1000) / 1000}]]
+set die_height         $base_height
+if {$revision eq "reduced"} {
+  set die_height       [format %.3f [expr {$base_height - $strip_height}]]
+}
 set band_height        [format %.3f [expr {$die_height - $bank_bottom - $bank_height}]]
 
 # The centre channel holds rows over the banks' whole height. The L2 port
@@ -59,7 +73,7 @@ set south_span          40.0
 set west_pins          {ring_in_* ring_clk ring_rst_n}
 set east_pins          {ring_out_*}
 set side_pin_low       [expr {$bank_bottom + $bank_height + 2 * $macro_halo}]
-set side_pin_high      [expr {(0.99 - $strip_share) * $die_height}]
+set side_pin_high      [expr {(0.99 - $strip_share) * $base_height}]
 
 # ------------------------------------------------------------------------------
 # Scan
