@@ -72,7 +72,7 @@ module pfe_bank_array
   localparam int STATUS_W      = PRIO_LSB + PRIO_W;
 
   // ===========================================================================
-  // Helper functions
+  // Functions
   // ===========================================================================
 
   function automatic logic [COUNT_W-1:0] popcount(input logic [SECTORS-1:0] bits);
