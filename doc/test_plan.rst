@@ -154,19 +154,20 @@ Run                         What it checks                                      
                             with two credits; a slice without credit while       DR-12, DR-17,
                             tiles on other slices retire; five slices starved    DR-18; Interface,
                             under load, with at least 1,200 requests per 1000    section 5.4
-                            cycles to the others; a credit return swept over
-                            the first refusals of a slice on each credit lane;
-                            four slices of one bank interleaved, bank by bank,
-                            so that every bid slot is granted; then a credit
-                            audit (section 4.1)
+                            cycles to the others; a credit return placed
+                            around the first refusal of a slice in every bank
+                            and on each credit lane (section 4.2); four slices
+                            of one bank interleaved, bank by bank, so that
+                            every bid slot is granted; then a credit audit
+                            (section 4.1)
 ``full``                    32 tiles busy with fills held (``desc_ready`` low,   DR-19;
                             STATUS and DESC_COUNT read); lines of one bank       Interface,
                             until its entries are all in flight, and no          sections 5.1,
                             request more; a lookup in the cycle of the last      5.2 and 5.4
-                            fill of every entry of every bank (section 4.2);
+                            fill of every entry of every bank (section 4.3);
                             four rounds that fill every entry of every bank
-                            (section 4.3); every line looked up twice by one
-                            tile (section 4.4)
+                            (section 4.4); every line looked up twice by one
+                            tile (section 4.5)
 ``resets``                  ring reset alone in traffic (traffic and registers   DR-08, DR-09,
                             kept, packets in reset ignored, the first packet     DR-26; Interface,
                             after it answered); a ring reset drops an open       section 5.3
@@ -200,7 +201,29 @@ descriptor of one-sector lines, with one line more for each slice than the
 loaded count. Each of the 64 slices must then take exactly the loaded count
 of requests. The returns are released afterwards and the traffic drained.
 
-4.2 Fill meeting a lookup in every entry
+4.2 Credit return meeting a refusal
+-----------------------------------
+
+The ``starve`` run places a credit return in the cycle in which a bid for
+its slice is refused, in every bank and on each credit lane (Interface,
+section 5.4). CREDIT_INIT is 1 and the returns of slice 33 are held, so the
+slice has no credit when a tile of one line on it is accepted. The held
+credit is then returned so that the block samples it a set number of edges
+after the acceptance (the offset), and the line must be requested within
+300 cycles. A return at offset 2 reaches the first bid for the line, and
+the cycles from the acceptance to the request give the first grant's delay.
+A return sampled at the edge of that request comes after the first bid was
+refused, so the request must come later, or the sweep fails. Between the
+two, the first offset that delays the request is found by bisection, and
+every offset within 2 of it is then tried. The arbiter counts a return for
+bids only from the cycle after it arrives and sends it to the banks with
+that cycle's refusals (Specification, section 3.1), so the first delayed
+offset is the one at which return and refusal meet. A slice that was not
+kept ready there would never be requested, because no further return is on
+its way. The run prints the first delayed offset of each bank for each
+lane. Each bank and lane takes about nine lines.
+
+4.3 Fill meeting a lookup in every entry
 ----------------------------------------
 
 The ``full`` run places a lookup in the cycle of its entry's last fill for
@@ -219,7 +242,7 @@ which takes every entry of every bank, and each group is looked up by a
 further tile with the fills placed at those offsets. The entry rounds that
 follow find any entry that this left in use.
 
-4.3 Entry rounds
+4.4 Entry rounds
 ----------------
 
 Each round of the ``full`` run sends 76 distinct lines to each bank with the
@@ -246,11 +269,11 @@ and on random lanes in the last two. Because each round must find every
 entry free again, an entry that a fill on either lane failed to free is
 found by the round after it.
 
-4.4 Two lookups of one tile
+4.5 Two lookups of one tile
 ---------------------------
 
 The last part of the ``full`` run walks 76 groups laid out as in section
-4.2 with two tiles of 38 groups. Each tile names sector 0 of every line and
+4.3 with two tiles of 38 groups. Each tile names sector 0 of every line and
 then, 228 lines later, sector 1. By then the first request of a line has
 normally left, so the second lookup opens the entry's second request for
 the tile that already holds the entry. A line must end with one request holding both
@@ -292,27 +315,30 @@ are for one core of the build machine.
 ===============================  ========  ======  =========
 Run                              Cycles    Result  Wall time
 ===============================  ========  ======  =========
-``workload``                     13,029    pass    3.3 s
-``registers``                    6,642     pass    1.5 s
+``workload``                     13,029    pass    4.1 s
+``registers``                    6,642     pass    2.0 s
 ``shapes``                       1,852     pass    0.6 s
-``overlap``                      11,592    pass    2.7 s
-``third_tile``                   3,609     pass    1.0 s
-``merges``                       8,323     pass    2.4 s
-``chains``                       4,810     pass    1.3 s
-``starve``                       11,911    pass    3.3 s
-``full``                         12,651    pass    3.3 s
-``resets``                       10,962    pass    3.4 s
-``random +seed=1``               8,121     pass    2.4 s
-``random +seed=2 +resets=1``     6,668     pass    1.6 s
+``overlap``                      11,592    pass    3.4 s
+``third_tile``                   3,609     pass    1.1 s
+``merges``                       8,382     pass    2.3 s
+``chains``                       4,844     pass    1.4 s
+``starve``                       12,903    pass    3.7 s
+``full``                         12,701    pass    3.8 s
+``resets``                       10,962    pass    3.2 s
+``random +seed=1``               8,121     pass    2.6 s
+``random +seed=2 +resets=1``     7,567     pass    2.3 s
 ===============================  ========  ======  =========
 
-The twelve runs take 100,170 cycles and 26.8 s together. The workload gave
+The twelve runs take 102,204 cycles and 30.2 s together. The workload gave
 1999.9 lines per 1000 cycles against a bound of 2000, a round trip of 190
 cycles, and a mean of 63.1 to 63.8 requests in flight in each bank. With
 five slices starved, the others took 1845 requests per 1000 cycles. The
-sweep of section 4.2 found the fills meeting the lookups at offsets of 3
-and 2 cycles for the even and odd rows, and all 456 lines of the following
-pass were requested again. In section 4.4 all 456 lines took two requests.
+sweep of section 4.2 found the first delayed credit return at offset 14 in
+every bank and on both credit lanes, with the first request 27 cycles after
+the acceptance when the return came early. The sweep of section 4.3 found
+the fills meeting the lookups at offsets of 3 and 2 cycles for the even and
+odd rows, and all 456 lines of the following pass were requested again. In
+section 4.5 all 456 lines took two requests.
 
 The main checks were each seen to fail. A behavioural stand-in for the
 block, kept outside the repository, was given one fault at a time and was
@@ -327,8 +353,11 @@ core reset starts must still be answered, which ``resets`` checks.
 
 The sign-off mutant check was run with these twelve runs on the RTL above.
 It caught 26 of the 30 mutants drawn over all modules, where 26 are needed,
-and 18 of the 20 drawn in control logic, where 14 are needed. The six
-survivors are listed below with the reason that the ports do not show them.
+and 18 of the 20 drawn in control logic, where 14 are needed. Two of the
+caught mutants stop the walker and were found by the hang of ``shapes``.
+A credit return on lane 1 ignored by the bid slots of ``u_bank2`` is caught
+by the sweep of section 4.2 at offset 14. The six survivors are listed
+below with the reason that the ports do not show them.
 
 =========================================  ==================================================
 Mutant                                     Reason
@@ -369,4 +398,6 @@ with the in-reset bit set while the core is running, which the interface
 does not describe. The fill that meets a lookup is placed by the offsets
 found at the ports, so it relies on the block taking equal times for equal
 traffic, and its count of lines requested again is printed rather than
-checked.
+checked. The meeting of a credit return and a refusal is not seen at the
+ports either. It is placed by the first return that delays a request, with
+a margin of 2 edges on each side, under the same assumption.

@@ -618,8 +618,8 @@ package pfe_tb_tests_pkg;
       int     tags [$];
       int     starved [5] = '{3, 17, 29, 40, 51};
       real    rate;
-      longint accepted_at;
       int     requests_before;
+      int     first_refused;
 
       // many lines of one slice in one bank, credits plentiful and then scarce
       set_credit_init(31);
@@ -692,26 +692,23 @@ package pfe_tb_tests_pkg;
       xbar.release_all_credits(cycle + 1);
       drain();
 
-      // A credit return that reaches the bank in the cycle of a refusal leaves
-      // the slice ready. The return is swept across the first refusals, on
-      // each credit lane.
+      // A credit return that reaches a bank in the cycle of a refusal leaves
+      // the slice ready. For each bank and credit lane the first return that
+      // comes too late for the slice's first bid is found by bisection, and
+      // the returns around it are all tried.
       set_credit_init(1);
       xbar.round_trip = 10;
       xbar.hold_slice[33] = 1'b1;
       send(line_desc(find_line(-1, 33, fresh_lines(4096)), 0, 4), tag);
       wait_retired(tag, 600);
-      for (int sweep = 0; sweep <= 81; sweep++) begin
-        int offset = sweep % 41;
-        xbar.lane_swap = sweep / 41;
-        line = find_line(offset % 6, 33, fresh_lines(4096));
-        send(line_desc(line, 0, 4), tag);
-        wait_accepted(tag);
-        accepted_at = accept_cycle[tag];
-        while (cycle < accepted_at + offset - 1)
-          @(negedge bus.clk);
-        xbar.release_credits(33, 1, accepted_at + offset);
-        wait_requested(line, 4'b1111, 300, "starve (return and refusal)");
-        wait_retired(tag, 600);
+      for (int lane = 0; lane < 2; lane++) begin
+        xbar.lane_swap = 1'(lane);
+        $write("starve: first refused return on credit lane %0d, banks 0 to 5:", lane);
+        for (int b = 0; b < BANKS; b++) begin
+          refusal_sweep(b, first_refused);
+          $write(" %0d", first_refused);
+        end
+        $display("");
       end
       xbar.lane_swap = 1'b0;
 
@@ -728,6 +725,68 @@ package pfe_tb_tests_pkg;
       end
       credit_audit();
       finish_run();
+    endtask
+
+    // One line of slice 33 in the given bank, with the slice's held credit
+    // sampled by the block at the given edge after the acceptance. Gives the
+    // cycles from the acceptance to the request.
+    task return_probe(input int bank, input int offset, output int delay);
+      line_t  line;
+      int     tag;
+      longint accepted_at;
+
+      line = find_line(bank, 33, fresh_lines(4096));
+      send(line_desc(line, 0, 4), tag);
+      wait_accepted(tag);
+      accepted_at = accept_cycle[tag];
+      while (cycle < accepted_at + offset - 2)
+        @(negedge bus.clk);
+      xbar.release_credits(33, 1, accepted_at + offset);
+      wait_requested(line, 4'b1111, 300, "starve (return and refusal)");
+      delay = xbar.requested.exists(line) ? int'(xbar.last_cycle[line] - accepted_at) : -1;
+      wait_retired(tag, 600);
+    endtask
+
+    // Returns from edge 2 up to the edge of the first request split into
+    // those that reach the first bid and those that come after its refusal.
+    // The step between them is found by bisection, and every return within
+    // 2 edges of it is tried.
+    task refusal_sweep(input int bank, output int first_refused);
+      int granted;
+      int delay;
+      int low;
+      int high;
+      int middle;
+      bit tried [int];
+
+      return_probe(bank, 2, granted);
+      low  = 2;
+      high = granted;
+      first_refused = -1;
+      if (granted < 3) begin
+        fail($sformatf("starve: no first request to time in bank %0d", bank));
+        return;
+      end
+      return_probe(bank, high, delay);
+      if (delay <= granted) begin
+        fail($sformatf("starve: a return at the edge of the first request did not delay it in bank %0d", bank));
+        return;
+      end
+      tried[low]  = 1'b1;
+      tried[high] = 1'b1;
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        return_probe(bank, middle, delay);
+        tried[middle] = 1'b1;
+        if (delay == granted)
+          low = middle;
+        else
+          high = middle;
+      end
+      for (int offset = high - 2; offset <= high + 2; offset++)
+        if (!tried.exists(offset))
+          return_probe(bank, offset, delay);
+      first_refused = high;
     endtask
 
     // With every return held, each slice takes exactly the count that the
