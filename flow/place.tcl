@@ -63,8 +63,10 @@ foreach inst [$block getInsts] {
 set old_nets {}
 dict for {key iterms} $tied_pins {
   lassign $key inst master output
-  set name [$inst getName]_[string tolower [string range [$master getName] 0 4]]
-  set tie [odb::dbInst_create $block $master $name]
+  # The cell and its net take different names, since a netlist that gives a
+  # cell and a wire one name cannot be read back.
+  set name [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_[string tolower [string range [$master getName] 0 4]]
+  set tie [odb::dbInst_create $block $master ${name}_cell]
   set net [odb::dbNet_create $block $name]
   [$tie findITerm $output] connect $net
   foreach iterm $iterms {

@@ -247,6 +247,18 @@ went into.
      - 4,750 um2 (35.4%)
      - First clock tree and routing
 
+   * - R13
+     - 9aacd66
+     - bank
+     - sign-off
+     - +31.5
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - parasitics failed
+     - Bank sign-off, first run
+
 2. Studies
 ==========
 
