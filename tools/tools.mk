@@ -13,6 +13,10 @@ SYNTH_RUN     = $(SYNTH) --run-record $(1).run.json $(SYNTH_SCRIPT)
 PNR          ?= laypnr
 PNR_RUN       = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 
+# the place-and-route tool's own settings for a level and stage, sourced by
+# the stage scripts as LEVEL_STAGE.tcl
+FLOW_HOOKS   := tools/hooks
+
 # clock tree options of the place-and-route tool itself
 # The skew bound keeps the tree builder from spending skew on timing, and the
 # top's tree is built without timing, which cut its hold misses by a factor of
