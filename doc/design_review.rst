@@ -281,3 +281,105 @@ that the reviewer showed, and what was done.
      - The study with the block's built latencies chose 76, which the
        package, the specification and the interface now use.
      - run record "Entries study"
+
+4. Review of the changed floorplan
+==================================
+
+The first global route of the top showed that a band of 15% of the die height
+lacks horizontal tracks (run record "First clock tree and routing"), so the
+floorplan was changed: a taller band and a wider, shorter bank. The changed
+specification and the interface were reviewed in the same way, by a reviewer
+who had no part in them and read only the requirements and those two
+documents. The reviewer worked on a bank of 148.4 by 109.1 um and a band of
+24% of the height. The table below lists the faults that the reviewer
+showed, and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - The die centre is 400.7 um from the north pins of ``u_bank0`` and
+       ``u_bank5`` (373 um in the first outline), beyond the plan's band
+       wire budget of about 400 um. If the lanes, bids or grants needed a
+       pipeline stage, grant to next bid would take 7 cycles against 6.
+     - serious
+     - Every band wire of ``clk`` is registered at both ends and has a whole
+       cycle. The budget is restated from the outline as about 420 um
+       (Specification, sections 7.3 and 9.1). The bank pins stay at the
+       middle of the north edge, because at its end the lookup broadcast
+       inside the bank would run its whole width.
+     - run R14, placed and routed slack of the band wires
+   * - DR-31
+     - Grant to next bid is 5 cycles in the pipeline and the latency table
+       but "4 as built" in the budget table, so the margin to the 6-cycle
+       limit is one cycle, not two.
+     - minor
+     - The budget table states 5 (Specification, section 9.1).
+     - run ``starve`` (busy bits and refreshed bids)
+   * - DR-32
+     - The outline is 955.1 / 146.3 = 6.53:1 against about 7:1, and this
+       miss is not listed. A bank of 154.7 by 104.8 um with the same area
+       gives 7.0:1.
+     - minor
+     - The bank is 154.872 by 104.76 um and the band 24.7% of the height,
+       which gives a die of 994.0 by 142.0 um, 7.0:1 (Specification,
+       section 7.1).
+     - run R14; floorplan check
+   * - DR-33
+     - The reduced band starts at about 17% against 63%, and the miss is not
+       listed.
+     - minor
+     - The miss is listed as open (Specification, section 10).
+     - pending list; run of the reduced revision
+   * - DR-34
+     - The L2 port registers are placed in the band in the unit table but at
+       the south end of the centre channel in section 7.3. In the band, their
+       output wire would run 111 um to the south pins inside the port budget.
+     - minor
+     - They stand at the south end of the centre channel, which the unit
+       table now says (Specification, section 3.1).
+     - floorplan check (port registers beside their pins)
+   * - DR-35
+     - The ring clock's tree covers the ring node only in section 8, but
+       reaches the ``ring_out_`` registers at the east edge in section 7.3,
+       and the 940 um ring output wire breaks the band wire budget.
+     - minor
+     - The ring clock has a branch along the band to the east edge, and the
+       band wire budget names ``clk`` only (Specification, sections 7.3, 8
+       and 9.1).
+     - run R14, ring clock tree
+   * - DR-36
+     - An entry is held 14 + 190 + 6 cycles in section 9.2 but 15 + 190 + 10
+       by the latency table, so ``ENTRIES`` must be at least 72, not 70.
+     - minor
+     - Section 9.2 uses 215 cycles and a minimum of 72. The 76 entries that
+       the study chose stand.
+     - run record "Entries study"; run ``workload``
+   * - DR-37
+     - The south margin of 2.16 um is not stated. The edge margin, read as
+       2.69 um, is off the M3 and M5 grids.
+     - minor
+     - The south margin is stated. The edge margin is 2.688 um, 56 pitches of
+       M5, and the banks' north pins are on M5 and their chain pins on M4, so
+       no pin leaves its track. No change to the outline.
+     - floorplan check; router DRC of run R14
+   * - DR-38
+     - 62% of the bank's rows cannot be reproduced from the plan: the bank
+       less its macros and their channel gives 57.6%.
+     - minor
+     - The core margin and the macro halo of 2.16 um are stated
+       (Specification, section 7.1).
+     - floorplan check (starting utilization)
+
+The reviewer also recomputed and found to hold the band's track counts, the
+reduced strip and the clearance of the east and west pins, the pin counts
+of the bank's edges and of the top's north and south edges, the centre
+channel's vertical tracks, the credit return wire, the IR-drop split and the
+fill tag's width. Wire and clock delays at SS, IR-drop values and the routing
+of the taller band were not checked in the review.

@@ -55,8 +55,9 @@ scan chains          52      8 a bank, 3 on ``clk`` and 1 on ``ring_clk`` at the
 3.1 Top
 -------
 
-The top logic sits in a band along the north edge. Its units, from west to
-east, are listed below.
+The top logic sits in a band along the north edge, except the L2 port
+registers, which stand at the south end of the centre channel under their
+pins. The units, from west to east, are listed below.
 
 ==================  ===========================================================
 Unit                Function
@@ -90,7 +91,7 @@ twice only when it holds two credits, and rotates its priority for fairness.
 It refuses every other valid bid that is not busy and whose slice holds no
 credit. It updates the credit table with the grants and with the credits
 returned on the L2 port in the same cycle. The returns, and a CREDIT_INIT
-load, first cross the 120 um from the L2 port registers at the south pins in
+load, first cross the 110 um from the L2 port registers at the south pins in
 a register stage of their own, and then pass one more stage next to the
 arbiter that holds each returned slice decoded. The credit counts hold the previous cycle's total, and
 only the flags for one credit and for two credits wait for this cycle's
@@ -346,33 +347,36 @@ section 11.3.
 7.1 Outline
 -----------
 
-The die is long and thin and its size follows from the bank. The bank's
-8,915 um2 of standard cells after the scan swap, at 62%, with the two
-macros, their halos and the pin channel between them, give a partition of
-137.2 by 118.8 um. Six of them, five channels of 11.88 um and two edge
-margins of 2.69 um give a die 887.7 um wide. The band is 15% of the die's
-height, so the die is 142.3 um tall and the band 21.3 um. The outline is
-6.2:1, short of the specification's 7:1 because the bank came out taller
-than wide. A bank of 148.4 by 109.1 um gives 7.3:1, but its placed top
-missed setup by 90 ps on the credit wire (run R11) and was not taken. The
-figures below are from run R10 (run record "First clock tree and routing").
-The band's figure counts the rows of the centre channel with the band's.
+The die is long and thin and its size follows from the bank and from the
+band's horizontal tracks. The bank's 8,915 um2 of standard cells after the
+scan swap, at 62% of its rows, give a partition of 154.9 by 104.8 um. Its
+rows leave out a core margin of 2.16 um on every side, the two macros with
+the pin channel between them, and a halo of 2.16 um round the macros. Six
+banks, five channels of 11.88 um and two edge margins of 2.688 um give a die
+994.0 um wide. The banks stand 2.16 um above the south edge. The band is
+24.7% of the die's height, so the die is 142.0 um tall and the band 35.1 um,
+and the outline is 7.0:1. The band's height is set by the nets that cross it
+at its busiest cut (section 7.3), not by its area, and the bank is wide and
+short so that the outline stays at 7:1 with the taller band.
+
+The table below gives the planned regions. Utilization figures of this
+outline come from its first placement.
 
 =========  ==========================  ====================
 Region     Size                        Starting utilization
 =========  ==========================  ====================
-die        887.7 by 142.3 um
-band       887.7 by 21.3 um, north     25.5% (target 46%)
-bank       137.2 by 118.8 um, six      62.0% (target 62%)
+die        994.0 by 142.0 um
+band       994.0 by 35.1 um, north     about 14% (target 46%)
+bank       154.9 by 104.8 um, six      62% (target 62%)
 channels   11.88 um
 =========  ==========================  ====================
 
-The plan's estimate of 5,500 um2 of cells for a bank was 1.8 times too
-small, while the top's logic came out at about 4,700 um2. A band of 15% of
-the height therefore holds the top at about 25% and misses the 46% target.
-The band is kept at 15% because its horizontal tracks are its limit
-(section 7.3), and the reduced revision takes 4% of the height out of it.
-The miss is listed as open.
+The plan's estimate of 5,500 um2 of cells for a bank was 1.6 times too
+small, while the top's logic came out at about 4,760 um2. The first outline
+(run R10) had a bank of 137.2 by 118.8 um and a band of 15% of the height,
+21.3 um, which held the top at 25.5% and did not route (section 7.3). The
+band of 24.7% carries the top's own nets but holds its logic at about 14%,
+so the 46% target and the 15% band are both missed and listed as open.
 
 Starting utilization is the standard-cell area of the placed netlist, taps
 included and before timing repair, over the core area less the macros and
@@ -408,18 +412,26 @@ under it, the top routes no signal above M7 and M7 runs north to south. At
 the cut just west of the centre about 330 long wires cross the band: the
 lookup lanes (126), the bids of three banks (96), their grants and refusals
 (24), the credit broadcast (14), the ring output (41), the register link and
-the stall bits. The 21.3 um band has about 440 M4 and 330 M6 tracks, so these
-wires take 43% of them. The reduced band of about 15.6 um has about 320 and
-240, and the same wires take 58%. The request, landed and fill traffic would
-add about 200 more wires at the centre, so it runs through the banks
-(section 3.3).
+the stall bits. The request, landed and fill traffic would add about 200
+more wires at the centre, so it runs through the banks (section 3.3).
 
 The first global route of the top (run record "First clock tree and
-routing") found that these long wires are not the band's limit. About
-1,160 nets cross the band's busiest vertical cut against about 1,080
-tracks (run R10), because the nets inside the walker, tracker and arbiter run along
-the band wherever their logic stands. The band therefore needs about 10% to 25%
-more horizontal tracks, and the top does not yet route. This is open.
+routing") showed that the long wires are not the band's main load. About
+1,160 nets crossed the busiest vertical cut of the 21.3 um band against
+about 1,080 tracks that the router counted on M2, M4 and M6 (run R10),
+because the nets inside the walker, tracker and arbiter run along the band
+wherever their logic stands. Three placements moved the shortfall without
+removing it. The router's count scales with the band's height at about 50
+tracks per um, so the 35.1 um band has about 1,770 tracks and the same nets
+take 65% of them. The reduced band of 29.4 um has about 1,490 and they take
+78%.
+
+The lookup, bid, grant and credit pins of a bank sit in the middle of its
+north edge, so the longest band wire runs about 417 um from the die's centre
+to the north pins of ``u_bank0`` or ``u_bank5``, against about 373 um in the
+first outline. Every band wire of ``clk`` is registered at both ends, so it
+has a whole cycle. The ``ring_out_`` wire from the ring node at the west end
+to the east edge is about 990 um long, in the ``ring_clk`` domain of 8 ns.
 
 Every port register of the top is placed next to its pin: each port's
 register is found by query (the flip-flop that the input drives, or that
@@ -434,7 +446,8 @@ branch of the ring clock along the band.
 The core clock enters at the north edge's centre. A balanced trunk along the
 band feeds the band's registers and the six banks' clock pins, balanced
 against the banks' own insertion delay as their timing views give it. The
-ring clock's tree covers the ring node only.
+ring clock's tree covers the ring node at the west end and has one branch
+along the band to the ``ring_out_`` registers at the east edge.
 
 Each bank has M1 rails and straps up to M6, with M5 straps over the macros
 and its supply pins on M6. The top adds M7 straps over the whole die and a
@@ -456,9 +469,9 @@ Path                                              Budget
 ================================================  =================================
 credit loop (24 bids, two-grant select, credit    one cycle, 952 ps less 30 ps and
 update)                                           the derates
-grant to the same bank's next bid at the arbiter  at most 6 cycles (4 as built)
+grant to the same bank's next bid at the arbiter  at most 6 cycles (5 as built)
 match compare of 2 lanes by 80 entries            one cycle, hit vectors registered
-band wire between registers                       at most about 370 um
+band wire of ``clk`` between registers            at most about 420 um
 port paths                                        the share of the period of each
                                                   port group (integration notes,
                                                   section 4)
@@ -469,30 +482,30 @@ port paths                                        the share of the period of eac
 
 The throughput bound is the lesser of two lines a cycle and ``6 * ENTRIES``
 over the fill round trip. An entry is held longer than the round trip of 190
-cycles: about 14 cycles from allocation to the request pins and about 6 from
-the fill pins to its release, about 210 cycles in all. Two lines a cycle need
-each bank to free a third of an entry a cycle, so ``ENTRIES`` must be at
-least 2 x 210 / 6 = 70. The reference model's study picks the smallest value
-from 70 to 80 that sustains two lines a cycle with the bank hash's imbalance
+cycles: about 15 cycles from allocation to the request pins and about 10
+from the fill pins to its release (section 3.4), about 215 cycles in all.
+Two lines a cycle need each bank to free a third of an entry a cycle, so
+``ENTRIES`` must be at least 2 x 215 / 6 = 71.7, that is 72. The reference
+model's study picks the smallest value from 70 to 80 that sustains two lines
+a cycle with the bank hash's imbalance
 (run record "Entries study").
 
 10. Reduced revision
 ====================
 
 The north neighbour takes a strip of 4% of the die height along the north
-edge, 5.69 um of the 142.29 um. The banks' layouts and abstracts stay frozen
-and the banks keep their places, so the strip comes out of the band, which
-becomes 15.64 um tall. The top is floorplanned, placed and routed again from
-the base's netlist, with only buffering and sizing changed, and its clock
-tree may be rebuilt. South, east and west pins keep their coordinates
+edge, 5.681 um of the 142.02 um. The banks' layouts and abstracts stay
+frozen and the banks keep their places, so the strip comes out of the band,
+which becomes 29.4 um tall. The top is floorplanned, placed and routed again
+from the base's netlist, with only buffering and sizing changed, and its
+clock tree may be rebuilt. South, east and west pins keep their coordinates
 exactly, and north pins keep their x positions and order and move down with
 the edge. The floorplan script copies every pin from the base's floorplan
 for this, and a pin comparison of the two placed layouts checks it.
 
-The reduced top starts at 35.4%, against the specification's 63%, because
-the base band starts at 25.5%. Its global route is worse than the base's
-(run record "First clock tree and routing"), so the reduced revision waits
-for the taller band as well.
+The reduced band starts at about 16%, against the specification's 63%,
+because the base band is sized for its tracks. This is listed as open. The
+first reduced outline, cut from the 21.3 um band (run R12), did not route.
 
 11. Verification
 ================

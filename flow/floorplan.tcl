@@ -180,7 +180,27 @@ if {$design eq "pfe_top" && $revision eq "reduced"} {
   copy_base_pins $block $::env(BASE_FLOORPLAN) $drop
 } else {
   set centre [expr {$die_width / 2.0}]
-  set_io_pin_constraint -pin_names [port_names $north_pins] \
+  set centre_pins [port_names $north_pins]
+
+  # scan pins of each bank above that bank
+  if {$design eq "pfe_top"} {
+    for {set bank 0} {$bank < $banks} {incr bank} {
+      set names {}
+      for {set chain [expr {$bank * $bank_scan_chains}]} {$chain < ($bank + 1) * $bank_scan_chains} {incr chain} {
+        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+      }
+      set names [port_names $names]
+      set centre_pins [lmap name $centre_pins {
+        if {$name in $names} continue
+        set name
+      }]
+      set bank_centre [expr {$edge_margin + $bank * ($bank_width + $channel_width) + $bank_width / 2}]
+      set_io_pin_constraint -pin_names $names \
+        -region top:[expr {$bank_centre - $scan_pin_span / 2}]-[expr {$bank_centre + $scan_pin_span / 2}]
+    }
+  }
+
+  set_io_pin_constraint -pin_names $centre_pins \
     -region top:[expr {$centre - $north_span / 2}]-[expr {$centre + $north_span / 2}]
 
   if {$design eq "pfe_bank"} {

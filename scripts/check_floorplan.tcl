@@ -329,8 +329,16 @@ foreach bterm [$block getBTerms] {
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   switch [pin_edge $bterm] {
     north {
-      if {abs($x - $centre) > $north_span / 2.0} {
-        lappend pin_faults [format "%s at x %.2f, off the north span" $name $x]
+      set middle $centre
+      set span   $north_span
+      if {$design eq "pfe_top" && [regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]
+          && $chain < $banks * $bank_scan_chains} {
+        set bank   [expr {$chain / $bank_scan_chains}]
+        set middle [expr {$edge_margin + $bank * ($bank_width + $channel_width) + $bank_width / 2}]
+        set span   $scan_pin_span
+      }
+      if {abs($x - $middle) > $span / 2.0} {
+        lappend pin_faults [format "%s at x %.2f, off its north span" $name $x]
       }
     }
     south {

@@ -10,10 +10,12 @@ set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* *_SL}
 # ------------------------------------------------------------------------------
 
 # 76 entries: 8,915 um2 of cells with scan flops and taps at 62% over the
-# rows beside the register files. The width is a whole number of sites and
-# 0.024 um off the M5 grid, so that mirrored copies at the top land on track.
-set die_width          137.160
-set die_height         118.80
+# rows beside the register files. The bank is wide and short, so that the die
+# keeps its 7:1 shape with the taller band. The width is a whole number of
+# sites and 0.024 um off the M5 grid, so that mirrored copies at the top land
+# on track.
+set die_width          154.872
+set die_height         104.76
 set core_margin          2.16
 set site_name          asap7sc7p5t
 
@@ -46,7 +48,7 @@ set chain_pins {
   ak_in        ak_out
   fl_out       fl_in
 }
-set chain_pin_top      114.492
+set chain_pin_top      100.452
 set chain_pin_pitch      0.144
 
 # ------------------------------------------------------------------------------

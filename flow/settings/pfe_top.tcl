@@ -2,8 +2,11 @@
 # pfe_top.tcl  Layout settings of the top level
 # ------------------------------------------------------------------------------
 
+# SLVT cells are left to timing repair, for the credit loop, which missed with
+# LVT alone by 113 ps at global route (run R15). The floorplan check holds
+# their share to the specification's 32%.
 set threshold_flavors  {R L SL}
-set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* *_SL}
+set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -32,7 +35,7 @@ set macro_halo           1.08
 # The band takes 15% of the height above the banks, in whole rows. The
 # reduced revision gives up 4% of the height at the north edge, which leaves
 # about 540 horizontal tracks on M4 and M6 for some 330 long wires.
-set band_share           0.15
+set band_share           0.247
 set strip_share          0.04
 set die_width          [format %.3f [expr {2 * $edge_margin + $banks * $bank_width + ($banks - 1) * $channel_width}]]
 set base_height        [format %.3f [expr {round(($bank_bottom + $bank_height) / (1 - $band_share) / $row_height) * $row_height}]]
@@ -68,6 +71,13 @@ set pin_layer_ver      M7
 # pins on the sides below the strip that the reduced outline gives up
 set north_pins         {desc_* retire_* scan_* clk rst_n}
 set north_span          80.0
+
+# Each bank's chains enter and leave at pins above that bank, so that no scan
+# wire runs half the band. From the centre, the wire to u_bank0 missed the
+# functional period by 105 ps after the clock tree (run R14). The top's own
+# chains keep their pins at the centre.
+set bank_scan_chains     8
+set scan_pin_span       40.0
 set south_pins         {req_* credit_* fill_*}
 set south_span          40.0
 set west_pins          {ring_in_* ring_clk ring_rst_n}
@@ -133,8 +143,10 @@ set place_density        0.70
 set routing_layers     M2-M7
 set clock_layers       M4-M7
 
-# port registers, fenced along the edge of their pins
-set port_region_density  0.50
+# Port registers, fenced along the edge of their pins. The regions are kept
+# at 30% so that the input registers' hold cells fit beside them, which at
+# 50% found no room (run R16).
+set port_region_density  0.30
 set port_region_margin   2.0
 set port_region_step     0.54
 
@@ -167,8 +179,10 @@ set route_layer_adjustment {M2 0.15 M3 0.1 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
 set route_iterations     64
 
 # Detailed routing starts only from a global route without overflow and with
-# setup within this many ps of met.
-set route_slack_floor  -20
+# setup within this many ps of met. The top's floor is lower than the bank's
+# because a new session's estimate reads the global route 30 to 35 ps worse
+# than the stage that made it (run R17), and the routed ECO repairs the rest.
+set route_slack_floor  -40
 
 # ------------------------------------------------------------------------------
 # Finish
