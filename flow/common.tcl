@@ -97,6 +97,20 @@ proc read_stage {stage} {
   set_wire_values
 }
 
+# Settings of the tool itself for one level and stage stand in the tool
+# layer, which names the folder that holds them.
+proc run_hooks {stage} {
+  global design
+  if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
+    return
+  }
+  set file [file join $::env(FLOW_HOOKS) ${design}_$stage.tcl]
+  if {[file exists $file]} {
+    puts "hook: $file"
+    uplevel #0 [list source $file]
+  }
+}
+
 proc write_stage {stage} {
   global build_dir
   write_db  $build_dir/$stage.odb

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_stage place
+run_hooks cts
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_layers

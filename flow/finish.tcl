@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-read_stage route
+read_stage eco
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------

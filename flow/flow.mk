@@ -13,7 +13,9 @@ BANK_TYPICAL_LIB := $(BUILD)/pfe_bank/views/pfe_bank.typical.lib
 SDC_FILES       = constraints/$(1).func.sdc constraints/$(1).ports.sdc /opt/signoff/sdc.tcl
 STAGE_ENV       = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
                   THREADS=$(THREADS) NETLIST=$(BUILD)/$(1)/synth.v \
-                  SDC=constraints/$(1).func.sdc BANK_LEF=$(BANK_ABSTRACT) BANK_LIB=$(BANK_SLOW_LIB)
+                  SDC=constraints/$(1).func.sdc BANK_LEF=$(BANK_ABSTRACT) BANK_LIB=$(BANK_SLOW_LIB) \
+                  FLOW_HOOKS=$(FLOW_HOOKS)
+STAGE_HOOK      = $(wildcard $(FLOW_HOOKS)/$(1)_$(2).tcl)
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -39,7 +41,7 @@ place_inputs_pfe_top       = flow/scan_stitch.tcl flow/port_registers.tcl $(BANK
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: FORCE $(if $(3),$(BUILD)/$(1)/$(3).odb) $$($(2)_inputs_$(1))
 	$$(call content_stamp,flow/$(2).tcl flow/common.tcl flow/settings/$(1).tcl \
-	  $(if $(3),$(BUILD)/$(1)/$(3).odb) $$($(2)_inputs_$(1)),'$$(TOOL_VERSIONS)' 'threads=$$(THREADS)')
+	  $(if $(3),$(BUILD)/$(1)/$(3).odb) $$($(2)_inputs_$(1)) $$(call STAGE_HOOK,$(1),$(2)),'$$(TOOL_VERSIONS)' 'threads=$$(THREADS)')
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	$$(call STAGE_ENV,$(1)) $$(PNR_RUN) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
@@ -150,6 +152,8 @@ global_route_inputs_pfe_bank =
 global_route_inputs_pfe_top  = $(cts_inputs_pfe_top)
 route_inputs_pfe_bank        =
 route_inputs_pfe_top         = $(cts_inputs_pfe_top)
+eco_inputs_pfe_bank          =
+eco_inputs_pfe_top           = $(cts_inputs_pfe_top)
 finish_inputs_pfe_bank       = flow/merge_gds.py
 finish_inputs_pfe_top        = flow/merge_gds.py $(cts_inputs_pfe_top) $(BANK_GDS)
 
@@ -161,7 +165,7 @@ finish_inputs_pfe_top        = flow/merge_gds.py $(cts_inputs_pfe_top) $(BANK_GD
 define routed_stage
 $(BUILD)/$(1)/$(3).stamp: FORCE $(BUILD)/$(1)/$(4).odb $$($(2)_inputs_$(1))
 	$$(call content_stamp,flow/$(2).tcl flow/common.tcl flow/settings/$(1).tcl \
-	  $(BUILD)/$(1)/$(4).odb $$($(2)_inputs_$(1)),'$$(TOOL_VERSIONS)' 'threads=$$(THREADS)' \
+	  $(BUILD)/$(1)/$(4).odb $$($(2)_inputs_$(1)) $$(call STAGE_HOOK,$(1),$(2)),'$$(TOOL_VERSIONS)' 'threads=$$(THREADS)' \
 	  'cts_options=$$(CTS_OPTIONS_$(1))')
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).stamp
@@ -175,7 +179,8 @@ $(foreach level,pfe_bank pfe_top,\
   $(eval $(call routed_stage,$(level),cts,cts,place))\
   $(eval $(call routed_stage,$(level),global_route,global_route,cts))\
   $(eval $(call routed_stage,$(level),route,route,global_route))\
-  $(eval $(call routed_stage,$(level),finish,final,route)))
+  $(eval $(call routed_stage,$(level),eco,eco,route))\
+  $(eval $(call routed_stage,$(level),finish,final,eco)))
 
 $(foreach level,pfe_bank pfe_top,\
   $(eval $(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.v \
@@ -212,15 +217,17 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/picture.tcl > $(BUILD)/$*/picture_final.log 2>&1 || { tail -n 30 $(BUILD)/$*/picture_final.log; false; }
 
-.PHONY: cts-bank global-route-bank route-bank final-bank
-.PHONY: cts-top global-route-top route-top final-top
+.PHONY: cts-bank global-route-bank route-bank eco-bank final-bank
+.PHONY: cts-top global-route-top route-top eco-top final-top
 cts-bank: $(BUILD)/pfe_bank/cts.odb
 global-route-bank: $(BUILD)/pfe_bank/global_route.odb
 route-bank: $(BUILD)/pfe_bank/route.odb
+eco-bank: $(BUILD)/pfe_bank/eco.odb
 final-bank: $(BUILD)/pfe_bank/final.odb
 cts-top: $(BUILD)/pfe_top/cts.odb
 global-route-top: $(BUILD)/pfe_top/global_route.odb
 route-top: $(BUILD)/pfe_top/route.odb
+eco-top: $(BUILD)/pfe_top/eco.odb
 final-top: $(BUILD)/pfe_top/final.odb
 layout: final-bank final-top
 pictures: $(BUILD)/pfe_bank/final.png $(BUILD)/pfe_top/final.png
@@ -246,7 +253,7 @@ floorplan_inputs_reduced = $(floorplan_inputs_pfe_top) $(BUILD)/pfe_top/floorpla
 define reduced_stage
 $(REDUCED)/$(2).stamp: FORCE $(if $(3),$(REDUCED)/$(3).odb) $(4)
 	$$(call content_stamp,flow/$(1).tcl flow/common.tcl flow/settings/pfe_top.tcl \
-	  $(if $(3),$(REDUCED)/$(3).odb) $(4),'$$(TOOL_VERSIONS)' 'threads=$$(THREADS)' \
+	  $(if $(3),$(REDUCED)/$(3).odb) $(4) $$(call STAGE_HOOK,pfe_top,$(1)),'$$(TOOL_VERSIONS)' 'threads=$$(THREADS)' \
 	  'revision=reduced' 'cts_options=$$(CTS_OPTIONS_pfe_top)')
 
 $(REDUCED)/$(2).odb: $(REDUCED)/$(2).stamp

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 read_stage cts
 set_propagated_clock [all_clocks]
+run_hooks global_route
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_layers

@@ -4,6 +4,7 @@
 
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -22,16 +23,16 @@ args = parser.parse_args()
 # DEF with the cells taken from their own layouts
 # ------------------------------------------------------------------------------
 
-# The LEF files are given with full paths, because the technology file's own
-# list counts from the DEF's folder and drops the vias without an error when
-# it misses.
+# The LEF and GDS files are given with full paths, because the reader counts
+# relative ones from the DEF's folder, and drops a macro or the vias with
+# only a warning where it misses.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = args.lef
+lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
 lefdef.macro_resolution_mode = 2
-lefdef.macro_layout_files = args.gds
+lefdef.macro_layout_files = [os.path.abspath(path) for path in args.gds]
 
 layout = db.Layout()
 layout.read(args.def_file, options)

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_stage pdn
+run_hooks place
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -127,8 +128,7 @@ global_placement -density $place_density -timing_driven -incremental
 # Repair at the slow corner
 # ------------------------------------------------------------------------------
 
-# Only the slow corner is loaded here. SLVT stays barred until the SLVT share
-# is measured after the clock tree.
+# Only the slow corner is loaded here.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns $repair_tns_share -max_passes $repair_passes

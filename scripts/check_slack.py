@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-STAGES = ["place", "cts", "global_route", "route", "finish"]
+STAGES = ["place", "cts", "global_route", "route", "eco", "finish"]
 
 
 def pending_keys(path):
@@ -93,12 +93,18 @@ def main():
                        "hold WNS %.1f ps at %s" % (hold, reached))
 
     # router and antenna faults of the detailed route
-    if reached in ("route", "finish"):
-        route_text = open(os.path.join(arguments.build, "route.log")).read()
+    # of the last detailed route: the ECO's where it routed again
+    if reached in ("route", "eco", "finish"):
+        route_log = "route.log"
+        eco_log = os.path.join(arguments.build, "eco.log")
+        if reached != "route" and os.path.exists(eco_log) \
+                and re.search(r"^router violations:", open(eco_log).read(), re.M):
+            route_log = "eco.log"
+        route_text = open(os.path.join(arguments.build, route_log)).read()
         for name in ("router violations", "antenna violations"):
             count = last_figure(route_text, r"^%s: ([0-9]+)" % name)
             if count is None:
-                print("FAIL  %s: no '%s' line in route.log" % (arguments.level, name))
+                print("FAIL  %s: no '%s' line in %s" % (arguments.level, name, route_log))
                 return 1
             key = "%s_%s" % (arguments.level, name.replace(" ", "_"))
             verdicts.judge(count == 0, key, "%d %s" % (count, name))
