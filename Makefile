@@ -93,6 +93,7 @@ synth: synth-bank synth-top
 
 include tools/equiv.mk
 include tools/sim.mk
+include scripts/checks.mk
 
 # The stage each level reached, its slack and its router faults fail unless
 # the pending list names them.
@@ -129,6 +130,39 @@ handoff-pfe_top: $(BUILD)/pfe_top/final.odb
 	mkdir -p $(HANDOFF)/pfe_top
 	cp $(BUILD)/pfe_top/final.gds $(BUILD)/pfe_top/final.v $(BUILD)/pfe_top/final.spef \
 	  constraints/pfe_top.*.sdc $(HANDOFF)/pfe_top/
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# Every level is built to GDS (the reduced top as far as its flow goes), then
+# each sign-off configuration and each own check runs on the routed netlists.
+# A failed step does not stop the steps after it, and the run fails at the
+# end if any step failed.
+SIGNOFF_LAYOUT := final-bank final-top global-route-top-reduced
+SIGNOFF_RUNS   := signoff-pfe_bank signoff-pfe_top signoff-pfe_top-reduced
+SIGNOFF_CHECKS := scan-check xcheck check-floorplan check-pins equiv flat-timing flat-timing-reduced \
+                  port-clocks port-clocks-reduced check-slack
+
+.PHONY: signoff $(SIGNOFF_RUNS)
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_LAYOUT) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step SIM_STAGE=final; then echo "--- PASS $$step"; \
+	  else echo "--- FAIL $$step"; failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-pfe_bank:
+	signoff run signoff/pfe_bank.toml -D build=$(BUILD)
+
+signoff-pfe_top:
+	signoff run signoff/pfe_top.toml -D build=$(BUILD) -D variant=base
+
+signoff-pfe_top-reduced:
+	signoff run signoff/pfe_top.toml -D build=$(BUILD) -D variant=reduced -D layout=pfe_top_reduced
 
 # =============================================================================
 # Protocol models, outside CI

@@ -5,6 +5,9 @@
 include = "signoff/pfe_bank.limits.toml"
 design = "designs/pfe_bank.json"
 
+# the timing audit of 70,000 nets needs more than the default time
+patience = 2
+
 # build folder (-D build=FOLDER for a build outside the checkout)
 [vars]
 build = "build"

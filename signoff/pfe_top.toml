@@ -6,16 +6,18 @@ include = "signoff/pfe_top.limits.toml"
 name    = "pfe_top-$variant"
 design  = "designs/pfe_top.json"
 
-# base or reduced revision (signoff run ... -D variant=reduced), and the
+# base or reduced revision, with the folder that the flow builds it in
+# (signoff run ... -D variant=reduced -D layout=pfe_top_reduced), and the
 # build folder (-D build=FOLDER for a build outside the checkout)
 [vars]
 variant = "base"
+layout  = "pfe_top"
 build   = "build"
 
 [files]
 synth = "$build/pfe_top/synth.v"
-def   = "$build/pfe_top/$variant/final.def"
-gds   = "$build/pfe_top/$variant/final.gds"
+def   = "$build/$layout/final.def"
+gds   = "$build/$layout/final.gds"
 
 # =============================================================================
 # Modes
@@ -101,30 +103,32 @@ sources.VDD = [
   ["M9", 220.540, 23.500], ["M9", 220.540, 27.500], ["M9", 220.540, 31.500], ["M9", 332.540, 23.500], ["M9", 332.540, 27.500], ["M9", 332.540, 31.500],
   ["M9", 428.540, 23.500], ["M9", 428.540, 27.500], ["M9", 428.540, 31.500], ["M9", 524.540, 23.500], ["M9", 524.540, 27.500], ["M9", 524.540, 31.500],
   ["M9", 620.540, 23.500], ["M9", 620.540, 27.500], ["M9", 620.540, 31.500], ["M9", 732.540, 23.500], ["M9", 732.540, 27.500], ["M9", 732.540, 31.500],
-  ["M9", 828.540, 23.500], ["M9", 828.540, 27.500], ["M9", 828.540, 31.500], ["M9", 76.540, 73.500], ["M9", 76.540, 77.500], ["M9", 76.540, 81.500],
-  ["M9", 172.540, 73.500], ["M9", 172.540, 77.500], ["M9", 172.540, 81.500], ["M9", 268.540, 73.500], ["M9", 268.540, 77.500], ["M9", 268.540, 81.500],
-  ["M9", 380.540, 73.500], ["M9", 380.540, 77.500], ["M9", 380.540, 81.500], ["M9", 476.540, 73.500], ["M9", 476.540, 77.500], ["M9", 476.540, 81.500],
-  ["M9", 572.540, 73.500], ["M9", 572.540, 77.500], ["M9", 572.540, 81.500], ["M9", 668.540, 73.500], ["M9", 668.540, 77.500], ["M9", 668.540, 81.500],
-  ["M9", 780.540, 73.500], ["M9", 780.540, 77.500], ["M9", 780.540, 81.500], ["M9", 876.540, 73.500], ["M9", 876.540, 77.500], ["M9", 876.540, 81.500],
+  ["M9", 828.540, 23.500], ["M9", 828.540, 27.500], ["M9", 828.540, 31.500], ["M9", 924.540, 23.500], ["M9", 924.540, 27.500], ["M9", 924.540, 31.500],
+  ["M9", 76.540, 73.500], ["M9", 76.540, 77.500], ["M9", 76.540, 81.500], ["M9", 172.540, 73.500], ["M9", 172.540, 77.500], ["M9", 172.540, 81.500],
+  ["M9", 268.540, 73.500], ["M9", 268.540, 77.500], ["M9", 268.540, 81.500], ["M9", 380.540, 73.500], ["M9", 380.540, 77.500], ["M9", 380.540, 81.500],
+  ["M9", 476.540, 73.500], ["M9", 476.540, 77.500], ["M9", 476.540, 81.500], ["M9", 572.540, 73.500], ["M9", 572.540, 77.500], ["M9", 572.540, 81.500],
+  ["M9", 668.540, 73.500], ["M9", 668.540, 77.500], ["M9", 668.540, 81.500], ["M9", 780.540, 73.500], ["M9", 780.540, 77.500], ["M9", 780.540, 81.500],
+  ["M9", 876.540, 73.500], ["M9", 876.540, 77.500], ["M9", 876.540, 81.500], ["M9", 972.540, 73.500], ["M9", 972.540, 77.500], ["M9", 972.540, 81.500],
   ["M9", 28.540, 123.500], ["M9", 28.540, 127.500], ["M9", 28.540, 131.500], ["M9", 124.540, 123.500], ["M9", 124.540, 127.500], ["M9", 124.540, 131.500],
   ["M9", 220.540, 123.500], ["M9", 220.540, 127.500], ["M9", 220.540, 131.500], ["M9", 332.540, 123.500], ["M9", 332.540, 127.500], ["M9", 332.540, 131.500],
   ["M9", 428.540, 123.500], ["M9", 428.540, 127.500], ["M9", 428.540, 131.500], ["M9", 524.540, 123.500], ["M9", 524.540, 127.500], ["M9", 524.540, 131.500],
   ["M9", 620.540, 123.500], ["M9", 620.540, 127.500], ["M9", 620.540, 131.500], ["M9", 732.540, 123.500], ["M9", 732.540, 127.500], ["M9", 732.540, 131.500],
-  ["M9", 828.540, 123.500], ["M9", 828.540, 127.500], ["M9", 828.540, 131.500]
+  ["M9", 828.540, 123.500], ["M9", 828.540, 127.500], ["M9", 828.540, 131.500], ["M9", 924.540, 123.500], ["M9", 924.540, 127.500], ["M9", 924.540, 131.500]
 ]
 sources.VSS = [
   ["M9", 68.540, 23.500], ["M9", 68.540, 27.500], ["M9", 68.540, 31.500], ["M9", 180.540, 23.500], ["M9", 180.540, 27.500], ["M9", 180.540, 31.500],
   ["M9", 276.540, 23.500], ["M9", 276.540, 27.500], ["M9", 276.540, 31.500], ["M9", 372.540, 23.500], ["M9", 372.540, 27.500], ["M9", 372.540, 31.500],
   ["M9", 468.540, 23.500], ["M9", 468.540, 27.500], ["M9", 468.540, 31.500], ["M9", 580.540, 23.500], ["M9", 580.540, 27.500], ["M9", 580.540, 31.500],
   ["M9", 676.540, 23.500], ["M9", 676.540, 27.500], ["M9", 676.540, 31.500], ["M9", 772.540, 23.500], ["M9", 772.540, 27.500], ["M9", 772.540, 31.500],
-  ["M9", 868.540, 23.500], ["M9", 868.540, 27.500], ["M9", 868.540, 31.500], ["M9", 20.540, 73.500], ["M9", 20.540, 77.500], ["M9", 20.540, 81.500],
-  ["M9", 132.540, 73.500], ["M9", 132.540, 77.500], ["M9", 132.540, 81.500], ["M9", 228.540, 73.500], ["M9", 228.540, 77.500], ["M9", 228.540, 81.500],
-  ["M9", 324.540, 73.500], ["M9", 324.540, 77.500], ["M9", 324.540, 81.500], ["M9", 420.540, 73.500], ["M9", 420.540, 77.500], ["M9", 420.540, 81.500],
-  ["M9", 532.540, 73.500], ["M9", 532.540, 77.500], ["M9", 532.540, 81.500], ["M9", 628.540, 73.500], ["M9", 628.540, 77.500], ["M9", 628.540, 81.500],
-  ["M9", 724.540, 73.500], ["M9", 724.540, 77.500], ["M9", 724.540, 81.500], ["M9", 820.540, 73.500], ["M9", 820.540, 77.500], ["M9", 820.540, 81.500],
+  ["M9", 868.540, 23.500], ["M9", 868.540, 27.500], ["M9", 868.540, 31.500], ["M9", 980.540, 23.500], ["M9", 980.540, 27.500], ["M9", 980.540, 31.500],
+  ["M9", 20.540, 73.500], ["M9", 20.540, 77.500], ["M9", 20.540, 81.500], ["M9", 132.540, 73.500], ["M9", 132.540, 77.500], ["M9", 132.540, 81.500],
+  ["M9", 228.540, 73.500], ["M9", 228.540, 77.500], ["M9", 228.540, 81.500], ["M9", 324.540, 73.500], ["M9", 324.540, 77.500], ["M9", 324.540, 81.500],
+  ["M9", 420.540, 73.500], ["M9", 420.540, 77.500], ["M9", 420.540, 81.500], ["M9", 532.540, 73.500], ["M9", 532.540, 77.500], ["M9", 532.540, 81.500],
+  ["M9", 628.540, 73.500], ["M9", 628.540, 77.500], ["M9", 628.540, 81.500], ["M9", 724.540, 73.500], ["M9", 724.540, 77.500], ["M9", 724.540, 81.500],
+  ["M9", 820.540, 73.500], ["M9", 820.540, 77.500], ["M9", 820.540, 81.500], ["M9", 932.540, 73.500], ["M9", 932.540, 77.500], ["M9", 932.540, 81.500],
   ["M9", 68.540, 123.500], ["M9", 68.540, 127.500], ["M9", 68.540, 131.500], ["M9", 180.540, 123.500], ["M9", 180.540, 127.500], ["M9", 180.540, 131.500],
   ["M9", 276.540, 123.500], ["M9", 276.540, 127.500], ["M9", 276.540, 131.500], ["M9", 372.540, 123.500], ["M9", 372.540, 127.500], ["M9", 372.540, 131.500],
   ["M9", 468.540, 123.500], ["M9", 468.540, 127.500], ["M9", 468.540, 131.500], ["M9", 580.540, 123.500], ["M9", 580.540, 127.500], ["M9", 580.540, 131.500],
   ["M9", 676.540, 123.500], ["M9", 676.540, 127.500], ["M9", 676.540, 131.500], ["M9", 772.540, 123.500], ["M9", 772.540, 127.500], ["M9", 772.540, 131.500],
-  ["M9", 868.540, 123.500], ["M9", 868.540, 127.500], ["M9", 868.540, 131.500]
+  ["M9", 868.540, 123.500], ["M9", 868.540, 127.500], ["M9", 868.540, 131.500], ["M9", 980.540, 123.500], ["M9", 980.540, 127.500], ["M9", 980.540, 131.500]
 ]
