@@ -2,7 +2,7 @@
 # tools.mk  Tool commands and options for the flow
 # -----------------------------------------------------------------------------
 
-THREADS      ?= 4
+THREADS      ?= 8
 
 # synthesis
 SYNTH        ?= gatesyn
