@@ -102,10 +102,13 @@ check-slack:
 	python3 scripts/check_slack.py $(BUILD)/pfe_bank pfe_bank
 	python3 scripts/check_slack.py $(BUILD)/pfe_top pfe_top
 
-# The bad case must fail.
+# Both bad cases must fail: one stops after the clock tree with slack
+# misses, the other is routed with router, antenna, wiring and supply faults.
 check-slack-bad:
-	@if python3 scripts/check_slack.py tests/cases/slack_bad/pfe_bank pfe_bank --pending /dev/null; then \
-	  echo "check-slack-bad: the check passed a bad run"; exit 1; fi
+	@for case in slack_bad slack_bad_routed; do \
+	  if python3 scripts/check_slack.py tests/cases/$$case/pfe_bank pfe_bank --pending /dev/null; then \
+	    echo "check-slack-bad: the check passed $$case"; exit 1; fi; \
+	done
 	@echo "check-slack-bad: failed as expected"
 
 # =============================================================================

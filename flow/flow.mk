@@ -171,7 +171,7 @@ $(BUILD)/$(1)/$(3).stamp: FORCE $(BUILD)/$(1)/$(4).odb $$($(2)_inputs_$(1))
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).stamp
 	$$(call ROUTE_ENV,$(1)) $$(PNR_RUN) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/$(2).log; false; }
-	@grep -E '^(worst slack|tns|setup slack|router violations|antenna violations|merge_gds)' \
+	@grep -E '^(worst slack|tns|setup slack|router violations|antenna violations|merge_gds|unrouted nets|unconnected supply pins|eco:)' \
 	  $(BUILD)/$(1)/$(2).log || true
 endef
 

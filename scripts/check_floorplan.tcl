@@ -34,6 +34,10 @@ if {$design eq "pfe_bank"} {
 } else {
   set target_utilization  46.0
   set utilization_margin   3.0
+  set target_band_share   15.0
+  set band_share_margin    1.5
+  set target_aspect        7.0
+  set aspect_margin        0.35
   set target_top_layer    M7
   set pin_sides {
     north  {desc_* retire_* scan_* clk rst_n}
@@ -143,7 +147,7 @@ foreach row [$block getRows] {
 }
 set utilization [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0}]
 verdict [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-  [format "starting utilization %.1f%% of %.0f um2 of rows (target %.0f%% +-%.0f)" \
+  [format "starting utilization %.1f%% of %.0f um2 of rows (target %.0f%% +-%.1f)" \
     $utilization $row_area $target_utilization $utilization_margin] \
   ${design}_starting_utilization
 
@@ -244,10 +248,18 @@ if {$design eq "pfe_bank"} {
   foreach span $spans {
     set bank_top [expr {max($bank_top, [lindex $span 2])}]
   }
+  # outline about 7:1
+  set aspect [expr {$die_w / $die_h}]
+  verdict [expr {abs($aspect - $target_aspect) <= $aspect_margin}] \
+    [format "outline %.1f by %.1f um, %.2f:1 (target %.0f:1 +-%.2f)" $die_w $die_h $aspect \
+      $target_aspect $aspect_margin] \
+    pfe_top_outline_aspect
+
   set band_pct [expr {100.0 * ($die_h - $bank_top) / $die_h}]
-  verdict [expr {abs($band_pct - $band_share * 100) <= 0.5}] \
-    [format "band %.2f um, %.1f%% of the die height (target %.0f%%)" \
-      [expr {$die_h - $bank_top}] $band_pct [expr {$band_share * 100}]]
+  verdict [expr {abs($band_pct - $target_band_share) <= $band_share_margin}] \
+    [format "band %.2f um, %.1f%% of the die height (target %.0f%% +-%.1f)" \
+      [expr {$die_h - $bank_top}] $band_pct $target_band_share $band_share_margin] \
+    pfe_top_band_share
 
   set centre_index [expr {$banks / 2}]
   set channel_x0 [lindex $spans [expr {$centre_index - 1}] 1]

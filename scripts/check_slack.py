@@ -109,6 +109,17 @@ def main():
             key = "%s_%s" % (arguments.level, name.replace(" ", "_"))
             verdicts.judge(count == 0, key, "%d %s" % (count, name))
 
+    # wiring and supplies of the final database
+    if reached == "finish":
+        finish_text = open(os.path.join(arguments.build, "finish.log")).read()
+        for name in ("unrouted nets", "unconnected supply pins"):
+            count = last_figure(finish_text, r"^%s: ([0-9]+)" % name)
+            if count is None:
+                print("FAIL  %s: no '%s' line in finish.log" % (arguments.level, name))
+                return 1
+            key = "%s_%s" % (arguments.level, name.replace(" ", "_"))
+            verdicts.judge(count == 0, key, "%d %s" % (count, name))
+
     return 1 if verdicts.failures else 0
 
 
