@@ -90,6 +90,27 @@ proc driver_location {net} {
   return ""
 }
 
+# The pins hang on a copy of the nearest register leaf's buffer, driven from
+# the leaf's own input, so that the leaf keeps its load. On the leaf itself
+# they slowed its clock edge to 71 ps at TT (run R18).
+proc sibling_leaf {leaf} {
+  set block [ord::get_db_block]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_macro]
+  set net [odb::dbNet_create $block [$leaf getName]_macro]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set siblings {}
 set report [open $build_dir/macro_clock_pins.txt w]
 foreach held $held_pins {
   lassign $held iterm root_name
@@ -110,12 +131,17 @@ foreach held $held_pins {
   if {$nearest eq ""} {
     error "clock tree: no register leaf of $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $nearest
+  if {![dict exists $siblings [$nearest getName]]} {
+    dict set siblings [$nearest getName] [sibling_leaf $nearest]
+  }
+  set leaf [dict get $siblings [$nearest getName]]
+  $iterm connect $leaf
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  puts $report [format "%-48s %s" $pin_name [$nearest getName]]
-  puts "macro clock pin: $pin_name on [$nearest getName]"
+  puts $report [format "%-48s %s" $pin_name [$leaf getName]]
+  puts "macro clock pin: $pin_name on [$leaf getName]"
 }
 close $report
+global_connect
 
 # ------------------------------------------------------------------------------
 # Constraints with the built tree

@@ -486,7 +486,7 @@ proc scan_loads {net} {
         }
       } elseif {$pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output

@@ -5,8 +5,8 @@
 include = "signoff/pfe_bank.limits.toml"
 design = "designs/pfe_bank.json"
 
-# the timing audit of 70,000 nets needs more than the default time
-patience = 2
+# the timing audit of 70,000 nets took 89 minutes (run R18)
+patience = 3
 
 # build folder (-D build=FOLDER for a build outside the checkout)
 [vars]

@@ -6,6 +6,9 @@ include = "signoff/pfe_top.limits.toml"
 name    = "pfe_top-$variant"
 design  = "designs/pfe_top.json"
 
+# the bank's timing audit took 89 minutes on 70,000 nets (run R18)
+patience = 3
+
 # base or reduced revision, with the folder that the flow builds it in
 # (signoff run ... -D variant=reduced -D layout=pfe_top_reduced), and the
 # build folder (-D build=FOLDER for a build outside the checkout)
