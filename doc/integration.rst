@@ -88,7 +88,10 @@ shared-memory fill block. The request, credit and fill pins are on the south
 edge under the channel between ``u_bank2`` and ``u_bank3``, facing the L2
 crossbar. ``ring_in_``, ``ring_clk`` and ``ring_rst_n`` are on the west edge
 and ``ring_out_`` on the east edge, so engines chain along the row. East and
-west pins lie below 95% of the die height.
+west pins lie below 95% of the die height. The scan pins of chains 0 to 47
+stand above the bank whose chains they reach, chains 0 to 7 above
+``u_bank0``, 8 to 15 above ``u_bank1`` and so on, and those of chains 48 to
+51 at the centre. The die is 994.0 by 142.0 um in the base revision.
 
 In the reduced revision the north neighbour takes a strip of 4% of the
 height along the north edge. South, east and west pins keep their exact

@@ -359,15 +359,15 @@ and the outline is 7.0:1. The band's height is set by the nets that cross it
 at its busiest cut (section 7.3), not by its area, and the bank is wide and
 short so that the outline stays at 7:1 with the taller band.
 
-The table below gives the planned regions. Utilization figures of this
-outline come from its first placement.
+The table below gives the regions, with the starting utilization of runs
+R14 (bank) and R17 (top).
 
 =========  ==========================  ====================
 Region     Size                        Starting utilization
 =========  ==========================  ====================
 die        994.0 by 142.0 um
-band       994.0 by 35.1 um, north     about 14% (target 46%)
-bank       154.9 by 104.8 um, six      62% (target 62%)
+band       994.0 by 35.1 um, north     14.0% (target 46%)
+bank       154.9 by 104.8 um, six      62.4% (target 62%)
 channels   11.88 um
 =========  ==========================  ====================
 
@@ -424,7 +424,8 @@ wherever their logic stands. Three placements moved the shortfall without
 removing it. The router's count scales with the band's height at about 50
 tracks per um, so the 35.1 um band has about 1,770 tracks and the same nets
 take 65% of them. The reduced band of 29.4 um has about 1,490 and they take
-78%.
+78%. Both bands route globally without overflow (runs R14 to R17 and R20),
+and the base routes in detail without a violation (run R17).
 
 The lookup, bid, grant and credit pins of a bank sit in the middle of its
 north edge, so the longest band wire runs about 417 um from the die's centre
@@ -503,7 +504,7 @@ exactly, and north pins keep their x positions and order and move down with
 the edge. The floorplan script copies every pin from the base's floorplan
 for this, and a pin comparison of the two placed layouts checks it.
 
-The reduced band starts at about 16%, against the specification's 63%,
+The reduced band starts at 16.8% (run R20), against the specification's 63%,
 because the base band is sized for its tracks. This is listed as open. The
 first reduced outline, cut from the 21.3 um band (run R12), did not route.
 

@@ -259,7 +259,128 @@ went into.
      - parasitics failed
      - Bank sign-off, first run
 
+   * - R14
+     - 5ab2024, new outline
+     - bank
+     - route
+     - +11.6 (+21.2 placed)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 8,913 um2 (62.4%)
+     - Taller band and the first routed top
+   * - R14
+     - 5ab2024, new outline
+     - top
+     - global route
+     - -68.0 (-43.4 placed)
+     - -21.6
+     - +10.3
+     - 0
+     - --
+     - 4,797 um2 (14.0%)
+     - Taller band and the first routed top
+   * - R15
+     - same, scan pins above their banks
+     - top
+     - global route
+     - -112.8 (-4.3 placed)
+     - -30.4
+     - +1.0
+     - 0
+     - --
+     - 4,797 um2 (14.0%)
+     - Taller band and the first routed top
+   * - R16
+     - same, SLVT open to repair
+     - top
+     - global route
+     - -35.5 (+20.0 placed)
+     - -0.7
+     - -111.5
+     - 0
+     - --
+     - 4,797 um2 (14.0%)
+     - Taller band and the first routed top
+   * - R17
+     - 5ab2024 to ad0e132
+     - top
+     - route, GDS
+     - +0.2 (+23.9 placed)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,797 um2 (14.0%)
+     - Taller band and the first routed top
+   * - R18
+     - 5ab2024 (bank of R14)
+     - bank
+     - sign-off
+     - +11.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - clocks failed (slew at TT)
+     - Sign-off of the new outline
+   * - R19
+     - 744acab
+     - bank
+     - route, GDS
+     - +20.4 (+21.2 placed)
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 8,913 um2 (62.4%)
+     - Sign-off of the new outline
+   * - R19
+     - 744acab
+     - top
+     - route, ECO, GDS
+     - +13.2 (-11.1 before the ECO, +57.8 placed)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,780 um2 (13.9%)
+     - Sign-off of the new outline
+   * - R20
+     - ad0e132, reduced outline
+     - top
+     - global route
+     - -126.4 (+38.6 placed)
+     - -17.5
+     - +11.0
+     - 0
+     - --
+     - 4,784 um2 (16.8%)
+     - Sign-off of the new outline
+   * - R23
+     - 744acab, reduced outline
+     - top
+     - global route
+     - +0.1 (+29.7 placed)
+     - 0
+     - +12.5
+     - 0
+     - --
+     - 4,767 um2 (16.8%)
+     - Sign-off of the new outline
+
 2. Studies
 ==========
 
 The throughput study that sets ``ENTRIES`` is recorded in "Entries study".
+
+3. RTL freeze
+=============
+
+The RTL of both levels is frozen at commit f4dabe9, whose RTL runs R14 to
+R23 were built from. The runs of the new outline called for no change to
+the RTL: the band, the bank's outline, the scan pins and the repair
+settings closed the top's timing. After the freeze, an RTL change needs a
+reason from a report, a review finding or a failing test, and is listed
+here with it.

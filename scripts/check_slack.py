@@ -9,6 +9,7 @@ import re
 import sys
 
 STAGES = ["place", "cts", "global_route", "route", "eco", "finish"]
+SLVT_LIMIT = 32.0
 
 
 def pending_keys(path):
@@ -119,6 +120,21 @@ def main():
                 return 1
             key = "%s_%s" % (arguments.level, name.replace(" ", "_"))
             verdicts.judge(count == 0, key, "%d %s" % (count, name))
+
+        # SLVT share of the final netlist, which leaves taps and fillers out
+        netlist = os.path.join(arguments.build, "final.v")
+        try:
+            masters = re.findall(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:R|L|SL))\s", open(netlist).read(), re.M)
+        except OSError as error:
+            print("FAIL  %s: %s" % (arguments.level, error))
+            return 1
+        if not masters:
+            print("FAIL  %s: no standard cells in %s" % (arguments.level, netlist))
+            return 1
+        share = 100.0 * sum(name.endswith("_SL") for name in masters) / len(masters)
+        verdicts.judge(share <= SLVT_LIMIT, "%s_slvt_share" % arguments.level,
+                       "SLVT %.1f%% of %d cells in the final netlist (limit %.0f%%)"
+                       % (share, len(masters), SLVT_LIMIT))
 
     return 1 if verdicts.failures else 0
 
