@@ -47,15 +47,19 @@ if top is None:
 # A block's own GDS carries the kit's cells again, which the reader keeps as
 # copies named CELL$1. Their instances are pointed back at the kit's cell, so
 # that every cell keeps the kit's name.
-copies = []
+copies = {}
 for cell in layout.each_cell():
     base, mark, number = cell.name.rpartition("$")
     original = layout.cell(base) if mark and number.isdigit() else None
     if original is not None:
-        copies.append((cell.cell_index(), original.cell_index()))
-for copy, original in copies:
-    for parent in list(layout.cell(copy).each_parent_inst()):
-        parent.inst().cell_index = original
+        copies[cell.cell_index()] = original.cell_index()
+for cell in layout.each_cell():
+    placed = [instance for instance in cell.each_inst() if instance.cell_index in copies]
+    for instance in placed:
+        instance.cell_index = copies[instance.cell_index]
+for copy in copies:
+    if layout.cell(copy).parent_cells():
+        sys.exit("merge_gds: " + layout.cell(copy).name + " is still placed")
     layout.delete_cell(copy)
 
 # ------------------------------------------------------------------------------

@@ -66,6 +66,15 @@ gds  = "$build/pfe_bank/final.gds"
 lib  = { slow = "$build/pfe_bank/views/pfe_bank.slow.lib", typical = "$build/pfe_bank/views/pfe_bank.typical.lib", fast = "$build/pfe_bank/views/pfe_bank.fast.lib" }
 
 # =============================================================================
+# Netlist structure
+# =============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[251]", "desc_data[252]", "desc_data[253]", "desc_data[254]", "desc_data[255]"]
+reason = "bits 255 to 251 of the descriptor are reserved and ignored (interface, descriptor format)"
+
+# =============================================================================
 # Scan, resets and crossings
 # =============================================================================
 
