@@ -103,9 +103,12 @@ a session. A new session reads the global route 34 ps worse than the stage
 that wrote it, so the top's floor for detailed routing is -40 ps. The ECO
 stage's repair branch did not run, since the routed top met both margins.
 
+The picture below is the routed top of run R19, the rebuild of R17's flow
+after the bank's clock fix (run record "Sign-off of the new outline").
+
 .. image:: ../doc/pictures/pfe_top_final.png
    :width: 100%
-   :alt: routed top, run R17
+   :alt: routed top of the new outline
 
 4. Not checked here
 ===================

@@ -95,12 +95,116 @@ port registers from their mean     10.8 ps (top), 6.6 ps (banks)
 3. Bank again (R21)
 ===================
 
-@@BANK2@@
+Run R21 is a whole ``signoff run signoff/pfe_bank.toml --record`` on the
+bank of run R19, alone on the machine but for the top's flow and CI, with
+three times the usual time for the timing audit. Every check passed on its
+own terms except rtl, which stays open. The verdict is still FAIL, because
+the pending list that the run read held the rows of run R18 for clocks,
+sdc, constrained, exceptions and record, and a row under which nothing
+fails is itself a failure. The rows were removed after the run started. The
+main figures are listed below.
+
+==========================  ==============================
+Figure                      R21
+==========================  ==============================
+setup slack at SS           +27.4 ps
+hold slack at FF            +11.4 ps
+clock latency, skew         306 ps, 26.6 ps
+port register skew          8.3 ps
+worst clock slew at TT      26.2 ps (at most 60)
+static IR drop              0.52% (bank share 1.0%)
+power, functional workload  27.4 mW, of which 17.6 mW
+                            in the two register files
+DRC, LVS                    0 violations, pass
+lines and branches covered  100%, 100%
+mutants caught              86.7% (all), 90% (control)
+==========================  ==============================
+
+.. code-block:: none
+
+   PASS  slack        36 of 36 items passed, 528 s
+   PASS  ir           2 of 2 items passed, 943 s
+   OPEN  rtl          5 of 6 items passed, 1821 s
+   FAIL  clocks       10 of 11 items passed, 4754 s
+           fail pending/*: nothing fails under the pending row pfe_bank:clocks: remove the row
+   SIGNOFF FAIL pfe_bank (not signed off): 22 passed; failed: clocks, sdc,
+   constrained, exceptions, record; open: rtl
+
+The run wrote the bank's figures to ``runs/signoff.csv``, which ``signoff run
+--record`` generates. A run of those five checks alone, with the pending
+list as it now stands, was started after R21 and stopped after 26 minutes,
+before its timing audit ended, to leave the machine's memory to the top's
+run, whose first attempt the kernel had stopped for want of memory. So no
+run has yet shown the bank's verdict with only rtl open.
 
 4. Top (R22)
 ============
 
-@@TOP@@
+Run R22 is a whole ``signoff run signoff/pfe_top.toml --record -j 4`` on
+the top of run R19, with the bank of R19 as its hardened block, after the
+GDS merge was mended (commit 81f32f9). A first attempt without ``-j`` was
+stopped by the kernel for want of memory, while the DRC deck ran in many
+windows at once, and had already shown two faults: the top's GDS held the
+bank with 43 of its 176 cells, and five reserved descriptor bits were read
+nowhere. Both were fixed before R22. Its checks are listed below.
+
+=============  ======================================================
+Check          R22
+=============  ======================================================
+passed         lock, size, structure, design, crossings, equiv,
+               coverage, parasitics, slack, corners, lvs, bench, grid,
+               macros, power, rtl, routing, constrained, clocks,
+               exceptions, sdc, mutants, drc, goals
+failed         ir: 3.56% on VDD and 4.66% on VSS against 2.0%
+failed         electrical: 251 tied bank inputs over their slew limit
+failed         gatesim: a bank check fires at time 0 in every test
+error          placement: check_placement stopped without a verdict
+failed         levels: the bank's report of R21 says FAIL
+=============  ======================================================
+
+.. code-block:: none
+
+   PASS  slack        36 of 36 items passed, 638 s
+   PASS  lvs          7 of 7 items passed, 651 s
+   FAIL  ir           0 of 2 items passed, 1232 s
+           fail drop/VDD: 3.5604 % (at most 2), 24.9 mV at u_bank1 (246.876, 53.817)
+           fail drop/VSS: 4.6571 % (at most 2), 32.6 mV at u_bank5 (913.884, 53.433)
+   FAIL  electrical   7 of 13 items passed, 638 s
+           fail slew/func/SS: 251 pins over; worst u_bank0/ak_in[8] 0.4822 ns (at most 0.2945)
+   ERROR placement    3 of 4 items passed, 462 s
+           error legal: check_placement gave no verdict
+   FAIL  gatesim      0 of 24 items passed, 1602 s
+           fail synth/test=workload: fails from seed1, seed2, seed3: %Error:
+           pfe_bank_queues.sv:408: Assertion failed in pfe_tb.dut.u_u_bank1.u_queues
+
+The verdict was SIGNOFF FAIL, with 24 checks passed. At sign-off the top
+met setup at SS by 2.8 ps and hold at FF by 9.8 ps in both modes. The DRC
+deck ran on 300 of the die's 1,500 windows and found no violation outside
+the 15 rules that stock blocks break too. The top draws 177 mW with its six
+banks, and the throughput goal's margin is -0.1 lines per 1000 cycles
+against a floor of -5. The run wrote the top's figures to
+``runs/signoff.csv``.
+
+Causes, each listed in the pending list with its next step:
+
+- IR drop. The banks draw 27.4 mW each at their M6 pins, which the top feeds
+  through M7 straps at a 10.8 um pitch and an M8 and M9 mesh at 16 um from
+  bump sites 50 um apart. The worst drop lies inside the bank row, so the
+  grid over the banks needs more straps.
+- Electrical. The chain inputs at the die's two ends are tied at the top,
+  and each outer bank's tied inputs of one value share one tie cell, whose
+  net runs the bank's whole edge. Tie cells in groups by place mend it.
+- Gate-level simulation. The top's netlist starts from random state, so a
+  bank's reset input can read low before the first reset has come through
+  the top's reset stages, and the bank's own checks then run on random
+  state. The bank's gate-level run, whose reset is a port, passes. The
+  checks are to start with the first reset.
+- Placement. OpenROAD's legality check indexes rows by height and stops on
+  the 1.62 um gap that the top's rows leave in the centre channel under the
+  band. The installed OpenROAD stops the same way on this DEF. The flow's
+  own check of the final database passes, and the gap is to be closed.
+- Levels. The check reads the bank's own report, which is R21's FAIL.
+
 
 5. Reduced revision (R20, R23)
 ==============================

@@ -347,6 +347,28 @@ went into.
      - 0
      - 4,780 um2 (13.9%)
      - Sign-off of the new outline
+   * - R21
+     - 744acab (bank of R19)
+     - bank
+     - sign-off
+     - +27.4
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - rtl open, 5 stale rows
+     - Sign-off of the new outline
+   * - R22
+     - 81f32f9 (top of R19)
+     - top
+     - sign-off
+     - +2.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - ir, electrical, gatesim failed
+     - Sign-off of the new outline
    * - R20
      - ad0e132, reduced outline
      - top
@@ -374,6 +396,9 @@ went into.
 ==========
 
 The throughput study that sets ``ENTRIES`` is recorded in "Entries study".
+
+``runs/signoff.csv`` holds the main figures of runs R21 and R22, as
+``signoff run --record`` wrote them.
 
 3. RTL freeze
 =============
