@@ -17,9 +17,10 @@ EQUIV_LIBS      = $(foreach vt,RVT LVT SLVT,\
 
 # Macros are read as cells from their timing views, as in synthesis, so that
 # both designs and the stages of synthesis see the same pins. The bank's view
-# at the top is that of its own layout.
+# at the top is that of its own layout, or another build's (EQUIV_BANK_LIB).
+EQUIV_BANK_LIB       ?= $(BANK_SLOW_LIB)
 EQUIV_MACROS_pfe_bank = $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib
-EQUIV_MACROS_pfe_top  = $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib $(BANK_SLOW_LIB)
+EQUIV_MACROS_pfe_top  = $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib $(EQUIV_BANK_LIB)
 EQUIV_RTL_pfe_bank    = $(BANK_RTL)
 EQUIV_RTL_pfe_top     = $(TOP_RTL)
 
@@ -28,8 +29,10 @@ design_clocks   = $(shell python3 -c 'import json,sys; \
                     print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$(1).json)
 
 # The last netlist of the flow: the routed one once it exists, else the placed
-# one with its scan chains.
-equiv_netlist   = $(if $(wildcard $(BUILD)/$(1)/final.v),$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/place.v)
+# one with its scan chains. EQUIV_STAGE names another (synth).
+EQUIV_STAGE     ?=
+equiv_netlist   = $(if $(EQUIV_STAGE),$(BUILD)/$(1)/$(EQUIV_STAGE).v,$(if $(wildcard $(BUILD)/$(1)/final.v),$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/place.v))
+equiv_work      = $(BUILD)/$(1)/equiv$(if $(EQUIV_STAGE),_$(EQUIV_STAGE))
 
 # ------------------------------------------------------------------------------
 # Check of one netlist
@@ -56,7 +59,7 @@ endef
 define equiv_level
 .PHONY: equiv-$(1)
 equiv-$(1): $(call equiv_netlist,$(1)) $(BUILD)/$(1)/synth.v $(EQUIV_MACROS_$(1))
-	$(call equiv_check,$(1),$(call equiv_netlist,$(1)),$(BUILD)/$(1)/equiv,0)
+	$(call equiv_check,$(1),$(call equiv_netlist,$(1)),$(call equiv_work,$(1)),0)
 endef
 
 $(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_level,$(level))))

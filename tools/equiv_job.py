@@ -12,10 +12,6 @@ import subprocess
 import sys
 import time
 
-# findings that make an x of the RTL a don't-care
-DONT_CARE_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
-
-
 def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -60,7 +56,6 @@ def write_reference(args, inputs):
         print(f"equiv: reference finding {kind:14s} {count:6d}")
     if kinds["stop"] or kinds["z"]:
         sys.exit("equiv: the reference holds a stop or a z finding")
-    return kinds
 
 
 # ==============================================================================
@@ -104,10 +99,11 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def write_job(args, work, kinds):
+# An x of the reference is no don't-care, so the netlist must match the RTL
+# whatever value the x takes.
+def write_job(args, work):
     constants = ", ".join(f"{name}: {value}" for name, value in
                           (item.split("=") for item in args.constant))
-    golden_x = "dont_care" if DONT_CARE_FINDINGS & set(kinds) else "free"
     boxes = ["in/ref.v.boxes"] if os.path.exists(os.path.join(work, "in", "ref.v.boxes")) else []
     lines = [
         "input_paths:",
@@ -117,7 +113,7 @@ def write_job(args, work, kinds):
         f"verilog_design2_top: '{args.level}'",
         f"liberty_files: {quoted(args.lib)}",
         "mode: replace",
-        f"golden_x: {golden_x}",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
     ]
@@ -138,7 +134,7 @@ def write_job(args, work, kinds):
     ]
     with open(os.path.join(work, "job.yaml"), "w") as job:
         job.write("\n".join(lines) + "\n")
-    print(f"equiv: job {os.path.join(work, 'job.yaml')}, golden_x {golden_x}")
+    print(f"equiv: job {os.path.join(work, 'job.yaml')}")
 
 
 # ==============================================================================
@@ -183,9 +179,9 @@ def main():
     os.makedirs(inputs)
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
 
-    kinds = write_reference(args, inputs)
+    write_reference(args, inputs)
     copy_netlist(args, inputs)
-    write_job(args, work, kinds)
+    write_job(args, work)
 
     status = run_checker(args, work)
     if status != args.expect:

@@ -20,9 +20,12 @@ FLOW_HOOKS   := tools/hooks
 # clock tree options of the place-and-route tool itself
 # The skew bound keeps the tree builder from spending skew on timing, and the
 # top's tree is built without timing, which cut its hold misses by a factor of
-# five in the trial runs.
+# five in the trial runs. The top's branch buffers get no copies, which
+# would split the credit loop over the tree again, and its sink clusters
+# stay within 20 um, so that the leaves' wires grow little in routing.
 CTS_OPTIONS_pfe_bank := -max_skew 25 -max_sink_slew 70
-CTS_OPTIONS_pfe_top  := -max_skew 25 -max_sink_slew 70 -no_timing
+CTS_OPTIONS_pfe_top  := -max_skew 25 -max_sink_slew 70 -no_timing -no_gate_clones \
+                        -sink_clustering_max_diameter 20
 
 # simulation
 SIM          ?= poppy
