@@ -32,3 +32,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze. The frozen RTL's bank (58,639 cells, 8,915 um2 after
+# the scan swap) fills 16,224 um2 at the specification's 62% starting
+# utilization, with its two macros, their halos and the core margins.
+[[goal]]
+figure = "die_area_um2"
+max = 16500

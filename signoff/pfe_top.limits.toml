@@ -114,3 +114,17 @@ max = 190
 figure = "throughput_margin_per_kcycle"
 value = "bench_lines_per_kcycle - 1000 * min(2, 6 * bench_entries_per_bank / bench_round_trip_cycles)"
 min = -5
+
+# Outline at RTL freeze, base and reduced revisions alike. Six frozen banks
+# at 62% in one row, channels of at most 12 um and a band of about 15% of the
+# height give about 937 by 134 um at 7:1, 125,400 um2. The bound allows a
+# band of up to 15.5% of the height. The reduced revision is 4% shorter.
+[[goal]]
+figure = "die_area_um2"
+max = 127000
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 6.5
+max = 7.6
