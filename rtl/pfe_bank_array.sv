@@ -52,6 +52,7 @@ module pfe_bank_array
 );
 
   localparam int HALF     = ENTRIES / 2;
+  localparam int ROWS     = 1 << ENTRY_W;
   localparam int GROUP    = 8;
   localparam int GROUPS   = (HALF + GROUP - 1) / GROUP;
   localparam int ACK_W    = TILE_W + COUNT_W;
@@ -138,11 +139,11 @@ module pfe_bank_array
 
   logic [ENTRIES-1:0]  entry_valid;
   logic [LINE_W-1:0]   entry_line        [ENTRIES];
-  logic [PRIO_W-1:0]   entry_prio        [ENTRIES];
-  logic [1:0]          entry_state       [ENTRIES][2];
-  logic [SECTORS-1:0]  entry_req_mask    [ENTRIES][2];
-  logic [TILE_W-1:0]   entry_tile        [ENTRIES][2];
-  logic [SECTORS-1:0]  entry_tile_mask   [ENTRIES][2];
+  logic [PRIO_W-1:0]   entry_prio        [ROWS];
+  logic [1:0]          entry_state       [ROWS][2];
+  logic [SECTORS-1:0]  entry_req_mask    [ROWS][2];
+  logic [TILE_W-1:0]   entry_tile        [ROWS][2];
+  logic [SECTORS-1:0]  entry_tile_mask   [ROWS][2];
   logic [STATUS_W-1:0] entry_status      [ENTRIES];
 
   // lane fields
@@ -738,6 +739,20 @@ module pfe_bank_array
     assign entry_status[e]          = {prio_q, tile_q[1], tile_q[0], tile_mask_q[1], tile_mask_q[0],
                                        req_mask_q[1], req_mask_q[0], state_q[1], state_q[0]};
 
+  end
+
+  // Rows past the last entry read as an idle entry, so that a fill tag that
+  // names no entry, or an index register not yet loaded, reads a known value.
+  for (genvar e = ENTRIES; e < ROWS; e++) begin : g_spare_row
+    assign entry_prio[e]         = '0;
+    assign entry_state[e][0]     = IDLE;
+    assign entry_state[e][1]     = IDLE;
+    assign entry_req_mask[e][0]  = '0;
+    assign entry_req_mask[e][1]  = '0;
+    assign entry_tile[e][0]      = '0;
+    assign entry_tile[e][1]      = '0;
+    assign entry_tile_mask[e][0] = '0;
+    assign entry_tile_mask[e][1] = '0;
   end
 
 endmodule

@@ -141,12 +141,25 @@ module pfe_bank_bidder
   assign bid_seq   = slot_seq;
 
   // checks
+`ifndef SYNTHESIS
+  // The checks start after the first reset of eight cycles or more. Before it
+  // the bank's reset input can read low on arbitrary state, or carry a short
+  // pulse from the power-up state of the top's reset pipeline.
+  logic [3:0] reset_cycles = '0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_cycles != 4'd8) begin
+      reset_cycles <= rst ? reset_cycles + 4'd1 : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd8 && !rst) begin
       assert (!gnt_valid || slot_valid[gnt_slot]);
       assert ((refuse & ~slot_valid) == '0);
       assert (!gnt_valid || !refuse[gnt_slot]);
     end
   end
+`endif
 
 endmodule

@@ -306,13 +306,26 @@ module pfe_bank_chains
   // Checks
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset of eight cycles or more. Before it
+  // the bank's reset input can read low on arbitrary state, or carry a short
+  // pulse from the power-up state of the top's reset pipeline.
+  logic [3:0] reset_cycles = '0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_cycles != 4'd8) begin
+      reset_cycles <= rst ? reset_cycles + 4'd1 : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd8 && !rst) begin
       assert ((rq_in_valid_q & own_request_valid) == '0);
       assert (!(|ld_in_valid_q[1:0] && |own_landed_valid[1:0]));
       assert (!(|ld_in_valid_q[3:2] && |own_landed_valid[3:2]));
       assert (push_count == 0 || ack_space);
     end
   end
+`endif
 
 endmodule

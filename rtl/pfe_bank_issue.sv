@@ -117,10 +117,23 @@ module pfe_bank_issue
   assign word_valid[1] = word_ready && word_lane;
 
   // checks
+`ifndef SYNTHESIS
+  // The checks start after the first reset of eight cycles or more. Before it
+  // the bank's reset input can read low on arbitrary state, or carry a short
+  // pulse from the power-up state of the top's reset pipeline.
+  logic [3:0] reset_cycles = '0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_cycles != 4'd8) begin
+      reset_cycles <= rst ? reset_cycles + 4'd1 : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd8 && !rst) begin
       assert (join_valid == word_ready);
     end
   end
+`endif
 
 endmodule

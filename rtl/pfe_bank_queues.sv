@@ -35,6 +35,7 @@ module pfe_bank_queues
   localparam int ENTRY_GROUPS = (ENTRIES + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int PUSHES       = 4;
   localparam int FIFO_PTR_W   = SLICE_W + 1;
+  localparam int ROWS         = 1 << ENTRY_W;
 
   // one-hot decoders, predecoded in groups of eight
   function automatic logic [SLICES-1:0] slice_decode(input logic [SLICE_W-1:0] slice);
@@ -90,7 +91,7 @@ module pfe_bank_queues
 
   logic [ENTRY_W-1:0] head [SLICES];
   logic [ENTRY_W-1:0] tail [SLICES];
-  logic [ENTRY_W-1:0] next_entry [ENTRIES];
+  logic [ENTRY_W-1:0] next_entry [ROWS];
   logic [SLICES-1:0]  nonempty;
   logic [SLICES-1:0]  dry;
 
@@ -274,6 +275,12 @@ module pfe_bank_queues
     end
   end
 
+  // A pop of an index past the last entry, from a slot not yet loaded, reads
+  // a link of zero rather than an unknown value.
+  for (genvar e = ENTRIES; e < ROWS; e++) begin : g_spare_row
+    assign next_entry[e] = '0;
+  end
+
   // ---------------------------------------------------------------------------
   // Dry bits
   // ---------------------------------------------------------------------------
@@ -403,12 +410,25 @@ module pfe_bank_queues
   // Checks
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset of eight cycles or more. Before it
+  // the bank's reset input can read low on arbitrary state, or carry a short
+  // pulse from the power-up state of the top's reset pipeline.
+  logic [3:0] reset_cycles = '0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_cycles != 4'd8) begin
+      reset_cycles <= rst ? reset_cycles + 4'd1 : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd8 && !rst) begin
       assert (!pop_valid || nonempty[pop_slice]);
       assert (!ready_pop || ready_valid);
       assert (FIFO_PTR_W'(write_pointer - read_pointer) <= FIFO_PTR_W'(SLICES));
     end
   end
+`endif
 
 endmodule
