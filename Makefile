@@ -92,6 +92,7 @@ synth: synth-bank synth-top
 # =============================================================================
 
 include tools/equiv.mk
+include tools/equiv_reduced.mk
 include tools/sim.mk
 include scripts/checks.mk
 
@@ -115,36 +116,19 @@ check-slack-bad:
 # Hand-off views
 # =============================================================================
 
-# GDS, abstract, timing views, netlist, parasitics and constraints of a routed
-# level, gathered in build/handoff/LEVEL/. The top has no abstract or timing
-# views of its own yet.
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff handoff-pfe_bank handoff-pfe_top
-handoff: handoff-pfe_bank handoff-pfe_top
-
-handoff-pfe_bank: $(BUILD)/pfe_bank/final.odb $(BANK_SLOW_LIB) $(BANK_FAST_LIB) $(BANK_TYPICAL_LIB)
-	mkdir -p $(HANDOFF)/pfe_bank
-	cp $(BUILD)/pfe_bank/final.gds $(BUILD)/pfe_bank/final.v $(BUILD)/pfe_bank/final.spef \
-	  $(BUILD)/pfe_bank/views/pfe_bank.lef $(BUILD)/pfe_bank/views/pfe_bank.*.lib \
-	  constraints/pfe_bank.*.sdc $(HANDOFF)/pfe_bank/
-
-handoff-pfe_top: $(BUILD)/pfe_top/final.odb
-	mkdir -p $(HANDOFF)/pfe_top
-	cp $(BUILD)/pfe_top/final.gds $(BUILD)/pfe_top/final.v $(BUILD)/pfe_top/final.spef \
-	  constraints/pfe_top.*.sdc $(HANDOFF)/pfe_top/
+include flow/handoff.mk
 
 # =============================================================================
 # Sign-off
 # =============================================================================
 
-# Every level is built to GDS (the reduced top as far as its flow goes), then
+# Every level is built to GDS, the reduced top included, then
 # each sign-off configuration and each own check runs on the routed netlists.
 # A failed step does not stop the steps after it, and the run fails at the
 # end if any step failed.
-SIGNOFF_LAYOUT := final-bank final-top global-route-top-reduced
+SIGNOFF_LAYOUT := final-bank final-top final-top-reduced
 SIGNOFF_RUNS   := signoff-pfe_bank signoff-pfe_top signoff-pfe_top-reduced
-SIGNOFF_CHECKS := scan-check xcheck check-floorplan check-pins equiv flat-timing flat-timing-reduced \
+SIGNOFF_CHECKS := scan-check xcheck check-floorplan check-pins equiv equiv-reduced flat-timing flat-timing-reduced \
                   port-clocks port-clocks-reduced check-slack
 
 .PHONY: signoff $(SIGNOFF_RUNS)
@@ -158,14 +142,18 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# Each run writes its figures to runs/signoff.csv. The top's runs take four
+# jobs, since one at a time per check ran out of memory (run R22).
 signoff-pfe_bank:
-	signoff run signoff/pfe_bank.toml -D build=$(BUILD)
+	signoff run signoff/pfe_bank.toml -D build=$(BUILD) --record
 
 signoff-pfe_top:
-	signoff run signoff/pfe_top.toml -D build=$(BUILD) -D variant=base
+	signoff run signoff/pfe_top.toml -D build=$(BUILD) -D variant=base --record -j 4
 
 signoff-pfe_top-reduced:
-	signoff run signoff/pfe_top.toml -D build=$(BUILD) -D variant=reduced -D layout=pfe_top_reduced
+	signoff run signoff/pfe_top.toml -D build=$(BUILD) -D variant=reduced -D layout=pfe_top_reduced --record -j 4 \
+	  -D base_height_um=$$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$8 / units; exit}' \
+	  $(BUILD)/pfe_top/final.def)
 
 # =============================================================================
 # Protocol models, outside CI

@@ -111,6 +111,44 @@ proc run_hooks {stage} {
   }
 }
 
+# Every input port that switches drives one buffer of its own. Repair can
+# rebuild the logic behind a port and leave the port on a gate (desc_valid
+# in run R41), so the buffer is put back where it went.
+proc bare_input_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    # A scan input may meet its chain's first flop directly.
+    if {[get_property [get_ports [$bterm getName]] is_clock] || [$net isDoNotTouch]
+        || [string match scan_* [$bterm getName]]} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {![llength $loads]} {
+      continue
+    }
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] > 1 || ![string match BUF* [$master getName]]} {
+      lappend nets [list [$bterm getName] $net]
+    }
+  }
+  return $nets
+}
+
+proc buffer_bare_inputs {buffer_cell} {
+  set nets [bare_input_nets]
+  foreach item $nets {
+    lassign $item port net
+    set name [regsub -all {[^A-Za-z0-9_]+} $port _]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
+      -buffer_name port_${name}_buffer -net_name port_${name}_net
+  }
+  puts "input ports given a buffer: [llength $nets]"
+}
+
 proc write_stage {stage} {
   global build_dir
   write_db  $build_dir/$stage.odb

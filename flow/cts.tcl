@@ -33,6 +33,43 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Top branches
+# ------------------------------------------------------------------------------
+
+if {$design eq "pfe_top"} {
+  set dbu [$block getDefUnits]
+
+  # credit loop on one buffer at its centre
+  set loop_pins [get_pins -of_objects [get_cells -filter is_sequential $credit_loop_cells] -filter "name == CLK"]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $loop_pins {
+    lassign [lrange [[$block findITerm [get_full_name $pin]] getAvgXY] 1 2] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set loop_x [expr {$sum_x / [llength $loop_pins] / double($dbu)}]
+  set loop_y [expr {$sum_y / [llength $loop_pins] / double($dbu)}]
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins $loop_pins -location [list $loop_x $loop_y] \
+    -buffer_name arbiter_clock -net_name clk_arbiter
+  puts [format "clock tree: %d credit loop registers on one buffer at (%.1f, %.1f) um" [llength $loop_pins] $loop_x $loop_y]
+
+  # own sinks beside the clock pin, the banks' clock pins left on the root
+  set top_pins {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend top_pins $pin
+    }
+  }
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set top_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set top_y [expr {double([$pin_box yMin]) / $dbu - $top_branch_inset}]
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins $top_pins -location [list $top_x $top_y] \
+    -buffer_name top_clock -net_name clk_top
+  puts [format "clock tree: %d top clock pins on one buffer at (%.1f, %.1f) um" [llength $top_pins] $top_x $top_y]
+}
+
+# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 

@@ -25,89 +25,169 @@ puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_before $hold_bef
 # Repair
 # ------------------------------------------------------------------------------
 
-# A routed database that meets both margins passes through unchanged.
-if {$setup_before >= 0 && $hold_before >= 0} {
+# A routed database that meets both margins and every slew and load limit,
+# with a buffer at every input, passes through unchanged.
+set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set bare_inputs  [llength [bare_input_nets]]
+puts "routed limit faults: $limit_faults, inputs without a buffer: $bare_inputs"
+if {$setup_before >= 0 && $hold_before >= 0 && $limit_faults == 0 && $bare_inputs == 0} {
   puts "eco: nothing to repair"
   write_stage eco
   file copy -force $build_dir/route.spef $build_dir/eco.spef
 } else {
-  # Cells that exist before the repair, with their masters and places, so that
-  # the wires of every net whose pins changed or moved can be removed.
-  set before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-
-  # Only new and resized cells are legalised. The rest stay locked where
-  # they are, so that their wires stand.
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  # Each round repairs, routes the touched nets again and extracts. A new
+  # round starts only while setup or hold still misses, since the repair of
+  # one round moves the worst launchers (run R48: after one round every
+  # miss started at one register of the credit table).
+  set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    puts "eco: round $round"
+    # Cells that exist before the repair, with their masters and places, so that
+    # the wires of every net whose pins changed or moved can be removed.
+    set before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
 
-  set block [ord::get_db_block]
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+    global_route -start_incremental
+
+    # Useful skew. A register that starts several setup misses, with room on
+    # its own input, takes its clock from the net ahead of its leaf buffer, so
+    # it launches a buffer's delay earlier. Nearly all misses of run R40 start
+    # at one bid register of the arbiter, whose input had 335 ps to spare.
+    set skewed_nets {}
+    if {[info exists skew_min_paths] && [sta::worst_slack -max] < 0} {
+      set starts {}
+      foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+        if {$cell ne "" && [get_property $cell is_sequential]} {
+          dict incr starts [get_full_name $cell]
+        }
+      }
+      dict for {name count} $starts {
+        set cell [get_cells $name]
+        set inst [sta::sta_to_db_inst $cell]
+        set data [get_pins -of_objects $cell -filter "direction == input"]
+        set room [lindex [lsort -real [lmap pin $data {
+          expr {[get_property $pin is_clock] ? 1e9 : [get_property $pin slack_max]}
+        }]] 0]
+        set clock_pin [lindex [lmap iterm [$inst getITerms] {
+          if {![$iterm isClocked]} continue
+          set iterm
+        }] 0]
+        if {$count < $skew_min_paths || $room < $skew_input_room || $clock_pin eq ""} {
+          continue
+        }
+        set leaf [$clock_pin getNet]
+        set buffer ""
+        foreach iterm [$leaf getITerms] {
+          if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
+          }
+        }
+        if {$buffer eq ""} {
+          continue
+        }
+        set parent [[$buffer findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $parent
+        lappend skewed_nets $leaf $parent
+        puts [format "eco: %s starts %d misses, clocked from %s (input slack %.1f ps)" \
+          $name $count [$parent getName] $room]
       }
     }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+
+    # The flow's constraints hold scan_en at 0, so the timer sees no slew on
+    # its nets and repair leaves them alone. Sign-off times the shift mode
+    # too, where 238 scan-enable pins ended at 403 ps against 320 ps (run
+    # R49), so the scan enable is freed while the limits are repaired.
+    set held_ports [get_ports -quiet scan_en]
+    if {[llength $held_ports]} {
+      unset_case_analysis $held_ports
+    }
+    repair_design -slew_margin $slew_margin -case_ports
+    if {[llength $held_ports]} {
+      set_case_analysis 0 $held_ports
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    buffer_bare_inputs $port_buffer_cell
+
+    # Only new and resized cells are legalised. The rest stay locked where
+    # they are, so that their wires stand.
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+          && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set block [ord::get_db_block]
+    set touched {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    foreach net $skewed_nets {
+      dict set touched [$net getName] $net
+    }
+    foreach net [dict values $touched] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+
+    global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+
+    detailed_route \
+      -output_drc           $build_dir/eco_drc.rpt \
+      -droute_end_iter      $route_iterations \
+      -bottom_routing_layer $bottom_layer \
+      -top_routing_layer    $top_layer \
+      -verbose 1
+
+    write_stage eco
+
+    # router and antenna faults
+    set violations 0
+    set file [open $build_dir/eco_drc.rpt]
+    foreach line [split [read $file] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      }
+    }
+    close $file
+    puts "router violations: $violations"
+    puts "antenna violations: [check_antennas -report_file $build_dir/eco_antennas.rpt]"
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build_dir/eco.spef
+    read_spef $build_dir/eco.spef
+    puts [format "eco: round %d ends at setup %.1f ps, hold %.1f ps" \
+      $round [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+      break
     }
   }
-  puts "eco: [dict size $touched] nets to route again"
-
-  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-
-  detailed_route \
-    -output_drc           $build_dir/eco_drc.rpt \
-    -droute_end_iter      $route_iterations \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer \
-    -verbose 1
-
-  write_stage eco
-
-  # router and antenna faults
-  set violations 0
-  set file [open $build_dir/eco_drc.rpt]
-  foreach line [split [read $file] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $file
-  puts "router violations: $violations"
-  puts "antenna violations: [check_antennas -report_file $build_dir/eco_antennas.rpt]"
-
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/eco.spef
-  read_spef $build_dir/eco.spef
 }
 
 report_stage_timing eco

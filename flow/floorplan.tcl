@@ -39,17 +39,17 @@ set macros [lmap name [lsort -dictionary [dict keys $macro_by_name]] {
 }]
 
 if {$design eq "pfe_bank"} {
-  set x $core_margin
+  set y $core_margin
   foreach macro $macros {
-    place_macro -macro_name [$macro getName] -location [list $x $core_margin] \
+    place_macro -macro_name [$macro getName] -location [list $core_margin $y] \
       -orientation $macro_orientation
-    set width [expr {[[$macro getMaster] getWidth] / double([$block getDbUnitsPerMicron])}]
-    set x [expr {$x + $width + $macro_gap}]
+    set height [expr {[[$macro getMaster] getHeight] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {$y + $height + $macro_gap}]
   }
 } else {
   foreach macro $macros {
     regexp {(\d+)$} [$macro getName] -> index
-    set x [expr {$edge_margin + $index * ($bank_width + $channel_width)}]
+    set x [lindex $bank_origins $index]
     set orientation [expr {$index < $banks / 2 ? "R0" : "MY"}]
     place_macro -macro_name [$macro getName] -location [list $x $bank_bottom] \
       -orientation $orientation -exact
@@ -71,7 +71,7 @@ foreach macro $macros {
 if {$design eq "pfe_top"} {
   set dbu        [$block getDbUnitsPerMicron]
   set band_y     [expr {round(($bank_bottom + $bank_height) * $dbu)}]
-  set channel_x0 [expr {round(($edge_margin + $banks / 2 * $bank_width + ($banks / 2 - 1) * $channel_width) * $dbu)}]
+  set channel_x0 [expr {round(([lindex $bank_origins [expr {$banks / 2}]] - $channel_width) * $dbu)}]
   set channel_x1 [expr {$channel_x0 + round($channel_width * $dbu)}]
   set channel_y1 [expr {round(($core_margin + $channel_rows_height) * $dbu)}]
   foreach row [$block getRows] {
@@ -112,7 +112,7 @@ proc port_names {patterns} {
   return [lsort -unique -dictionary $names]
 }
 
-# The reduced top takes its pins from the base floorplan. South, east and
+# The reduced top takes its pins from the base layout. South, east and
 # west pins keep their shapes, and north pins move down with the edge by the
 # strip, so the pin placer never sees the reduced outline.
 proc copy_base_pins {block def_file drop} {
@@ -136,6 +136,7 @@ proc copy_base_pins {block def_file drop} {
     }
     if {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
       set shapes {}
+      set supply [regexp {\+ USE (POWER|GROUND)} $line]
       continue
     }
     if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
@@ -143,6 +144,11 @@ proc copy_base_pins {block def_file drop} {
       continue
     }
     if {![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> - x y orientation]} {
+      continue
+    }
+    # A routed base has its grid's supply pins, which the power grid stage
+    # makes again for the reduced outline.
+    if {$supply} {
       continue
     }
     if {$orientation ne "N"} {
@@ -169,10 +175,10 @@ proc copy_base_pins {block def_file drop} {
 
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
-      error "port [$bterm getName]: no pin in the base floorplan"
+      error "port [$bterm getName]: no pin in the base layout"
     }
   }
-  puts "pins: $copied copied from the base floorplan"
+  puts "pins: $copied copied from the base layout"
 }
 
 if {$design eq "pfe_top" && $revision eq "reduced"} {
@@ -194,14 +200,20 @@ if {$design eq "pfe_top" && $revision eq "reduced"} {
         if {$name in $names} continue
         set name
       }]
-      set bank_centre [expr {$edge_margin + $bank * ($bank_width + $channel_width) + $bank_width / 2}]
+      set bank_centre [expr {[lindex $bank_origins $bank] + $bank_width / 2}]
       set_io_pin_constraint -pin_names $names \
         -region top:[expr {$bank_centre - $scan_pin_span / 2}]-[expr {$bank_centre + $scan_pin_span / 2}]
     }
   }
 
-  set_io_pin_constraint -pin_names $centre_pins \
-    -region top:[expr {$centre - $north_span / 2}]-[expr {$centre + $north_span / 2}]
+  if {$design eq "pfe_bank"} {
+    set north_east [expr {$die_width - $north_east_margin}]
+    set_io_pin_constraint -pin_names $centre_pins \
+      -region top:[expr {$north_east - $north_span}]-$north_east
+  } else {
+    set_io_pin_constraint -pin_names $centre_pins \
+      -region top:[expr {$centre - $north_span / 2}]-[expr {$centre + $north_span / 2}]
+  }
 
   if {$design eq "pfe_bank"} {
     # chain pins in pairs, highest bit first from the top

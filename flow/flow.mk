@@ -236,17 +236,28 @@ pictures: $(BUILD)/pfe_bank/final.png $(BUILD)/pfe_top/final.png
 # Reduced revision of the top
 # ==============================================================================
 
-# REVISION=reduced gives the north neighbour a strip of the top's height. Its
-# stages run from the base's netlist and take their pins from the base's
-# floorplan, and their checkpoints go to a folder of their own.
+# REVISION=reduced gives the north neighbour a strip of the top's height. The
+# reduced top starts from the base's routed netlist, less its fill and taps,
+# and takes its pins and its start placement from the base's routed DEF. Its
+# checkpoints go to a folder of their own.
 REDUCED           := $(BUILD)/pfe_top_reduced
+BASE_NETLIST      := $(BUILD)/pfe_top/final.v
+BASE_DEF          := $(BUILD)/pfe_top/final.def
 REDUCED_ENV        = $(call STAGE_ENV,pfe_top) BUILD_DIR=$(REDUCED) REVISION=reduced \
-                     BASE_FLOORPLAN=$(BUILD)/pfe_top/floorplan.def
+                     NETLIST=$(BASE_NETLIST) BASE_FLOORPLAN=$(BASE_DEF) BASE_DEF=$(BASE_DEF)
 REDUCED_ROUTE_ENV  = $(call ROUTE_ENV,pfe_top) BUILD_DIR=$(REDUCED) REVISION=reduced
 
-$(BUILD)/pfe_top/floorplan.def: $(BUILD)/pfe_top/floorplan.odb
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
 
-floorplan_inputs_reduced = $(floorplan_inputs_pfe_top) $(BUILD)/pfe_top/floorplan.def
+floorplan_inputs_reduced     = $(BASE_NETLIST) $(BASE_DEF) $(call SDC_FILES,pfe_top) \
+                               $(BANK_ABSTRACT) $(BANK_SLOW_LIB)
+reduced_place_inputs_reduced = $(BASE_DEF) $(BANK_ABSTRACT) $(BANK_SLOW_LIB)
+
+# ------------------------------------------------------------------------------
+# Stage rules
+# ------------------------------------------------------------------------------
 
 # $(1) script, $(2) checkpoint written, $(3) checkpoint read, $(4) stage inputs,
 # $(5) environment
@@ -259,43 +270,58 @@ $(REDUCED)/$(2).stamp: FORCE $(if $(3),$(REDUCED)/$(3).odb) $(4)
 $(REDUCED)/$(2).odb: $(REDUCED)/$(2).stamp
 	$$($(5)) $$(PNR_RUN) flow/$(1).tcl > $(REDUCED)/$(1).log 2>&1 \
 	  || { tail -n 30 $(REDUCED)/$(1).log; false; }
-	@grep -E '^(starting utilization|scan|pins|worst slack|tns|setup slack|router violations)' \
+	@grep -E '^(starting utilization|scan|pins|base|clock tree|worst slack|tns|setup slack|router violations|antenna violations|merge_gds|unrouted nets|unconnected supply pins|eco:)' \
 	  $(REDUCED)/$(1).log || true
 endef
 
+# The base's netlist is already scanned, so the scan stage only confirms that
+# no plain flop is left. The reduced placement runs the base's placement hook
+# and one of its own, which keeps the base's logic for every later stage.
 $(eval $(call reduced_stage,floorplan,floorplan,,$$(floorplan_inputs_reduced),REDUCED_ENV))
 $(eval $(call reduced_stage,scan_swap,scan_swap,floorplan,$$(scan_swap_inputs_pfe_top),REDUCED_ENV))
 $(eval $(call reduced_stage,pdn,pdn,scan_swap,$$(pdn_inputs_pfe_top),REDUCED_ENV))
-$(eval $(call reduced_stage,place,place,pdn,$$(place_inputs_pfe_top),REDUCED_ENV))
+$(eval $(call reduced_stage,reduced_place,place,pdn,$$(reduced_place_inputs_reduced) $$(call STAGE_HOOK,pfe_top,place),REDUCED_ENV))
 $(eval $(call reduced_stage,cts,cts,place,$$(cts_inputs_pfe_top),REDUCED_ROUTE_ENV))
 $(eval $(call reduced_stage,global_route,global_route,cts,$$(global_route_inputs_pfe_top),REDUCED_ROUTE_ENV))
+$(eval $(call reduced_stage,route,route,global_route,$$(route_inputs_pfe_top),REDUCED_ROUTE_ENV))
+$(eval $(call reduced_stage,eco,eco,route,$$(eco_inputs_pfe_top),REDUCED_ROUTE_ENV))
+$(eval $(call reduced_stage,finish,final,eco,$$(finish_inputs_pfe_top),REDUCED_ROUTE_ENV))
 
-$(BUILD)/pfe_top/place.def: $(BUILD)/pfe_top/place.odb
-$(REDUCED)/place.def: $(REDUCED)/place.odb
+$(REDUCED)/final.def $(REDUCED)/final.v $(REDUCED)/final.gds $(REDUCED)/final.spef: $(REDUCED)/final.odb
 
 # ------------------------------------------------------------------------------
-# Pins of the two revisions
+# Pins and banks of the two revisions
 # ------------------------------------------------------------------------------
 
-# South, east and west pins must not move, and north pins keep their x and
-# their order.
+# The routed layouts are compared. South, east and west pins must not move,
+# north pins keep their x and their order, the banks keep their places, and
+# the strip is at least 4% of the base's height.
 .PHONY: check-pins check-pins-bad
-check-pins: $(BUILD)/pfe_top/place.def $(REDUCED)/place.def
-	python3 scripts/compare_pins.py $(BUILD)/pfe_top/place.def $(REDUCED)/place.def
+check-pins: $(BASE_DEF) $(REDUCED)/final.def
+	python3 scripts/compare_pins.py --block pfe_bank --strip 4 $(BASE_DEF) $(REDUCED)/final.def
 
-# The bad case must fail on each pin that it moved, and on nothing else.
+# The bad case must fail on each pin, bank and outline fault that it holds,
+# and on nothing else.
 PINS_BAD_CASE := tests/cases/pins_bad
 check-pins-bad:
 	@mkdir -p $(BUILD)/checks
-	@if python3 scripts/compare_pins.py $(PINS_BAD_CASE)/base.def $(PINS_BAD_CASE)/reduced.def \
-	  > $(BUILD)/checks/pins_bad.log 2>&1; then \
+	@if python3 scripts/compare_pins.py --block pfe_bank --strip 4 $(PINS_BAD_CASE)/base.def \
+	  $(PINS_BAD_CASE)/reduced.def > $(BUILD)/checks/pins_bad.log 2>&1; then \
 	  echo "check-pins-bad: the check passed moved pins"; exit 1; fi
 	@grep '^FAIL' $(BUILD)/checks/pins_bad.log | sed 's/:.*//' > $(BUILD)/checks/pins_bad.found || true
 	@diff $(PINS_BAD_CASE)/expected.txt $(BUILD)/checks/pins_bad.found
-	@echo "check-pins-bad: failed as expected on $$(wc -l < $(PINS_BAD_CASE)/expected.txt) pins"
+	@echo "check-pins-bad: failed as expected on $$(wc -l < $(PINS_BAD_CASE)/expected.txt) faults"
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
 
 .PHONY: floorplan-top-reduced place-top-reduced cts-top-reduced global-route-top-reduced
+.PHONY: route-top-reduced eco-top-reduced final-top-reduced
 floorplan-top-reduced: $(REDUCED)/floorplan.odb
 place-top-reduced: $(REDUCED)/place.odb
 cts-top-reduced: $(REDUCED)/cts.odb
 global-route-top-reduced: $(REDUCED)/global_route.odb
+route-top-reduced: $(REDUCED)/route.odb
+eco-top-reduced: $(REDUCED)/eco.odb
+final-top-reduced: $(REDUCED)/final.odb

@@ -40,7 +40,9 @@ puts [format "starting utilization: %.1f%% (%.0f um2 of cells in %.0f um2 of row
 # Synthesis ties every constant input to one tie cell, and repair then gives
 # each pin a tie cell of its own. The chain inputs of the outer banks are tied
 # at the die's edges, where some 180 such nets a bank overfill the narrow
-# margin, so each block's tied inputs share one tie cell for each value, kept
+# margin, and one tie cell for a whole bank edge broke the slew limit (run
+# R22). So the tied inputs of each block are taken in groups of neighbouring
+# pins, each with a tie cell of its own that placement puts next to them, kept
 # from repair. Scan inputs are left to the chains.
 set tied_pins {}
 foreach inst [$block getInsts] {
@@ -55,28 +57,37 @@ foreach inst [$block getInsts] {
     foreach driver [$net getITerms] {
       set master [[$driver getInst] getMaster]
       if {[$driver isOutputSignal] && [string match TIE* [$master getName]]} {
-        dict lappend tied_pins [list $inst $master [[$driver getMTerm] getName]] $iterm
+        set box [$iterm getBBox]
+        dict lappend tied_pins [list $inst $master [[$driver getMTerm] getName]] \
+          [list $iterm [$box xMin] [$box yMin]]
       }
     }
   }
 }
 
 set old_nets {}
-dict for {key iterms} $tied_pins {
+dict for {key pins} $tied_pins {
   lassign $key inst master output
-  # The cell and its net take different names, since a netlist that gives a
-  # cell and a wire one name cannot be read back.
-  set name [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_[string tolower [string range [$master getName] 0 4]]
-  set tie [odb::dbInst_create $block $master ${name}_cell]
-  set net [odb::dbNet_create $block $name]
-  [$tie findITerm $output] connect $net
-  foreach iterm $iterms {
-    dict set old_nets [[$iterm getNet] getName] 1
-    $iterm disconnect
-    $iterm connect $net
+  set pins [lsort -integer -index 2 [lsort -integer -index 1 $pins]]
+  set base [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_[string tolower [string range [$master getName] 0 4]]
+  set groups [expr {([llength $pins] + $tie_group_pins - 1) / $tie_group_pins}]
+  for {set group 0} {$group < $groups} {incr group} {
+    # The cell and its net take different names, since a netlist that gives a
+    # cell and a wire one name cannot be read back.
+    set name ${base}_$group
+    set tie [odb::dbInst_create $block $master ${name}_cell]
+    set net [odb::dbNet_create $block $name]
+    [$tie findITerm $output] connect $net
+    set members [lrange $pins [expr {$group * $tie_group_pins}] [expr {($group + 1) * $tie_group_pins - 1}]]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      dict set old_nets [[$iterm getNet] getName] 1
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set_dont_touch [get_nets $name]
   }
-  set_dont_touch [get_nets $name]
-  puts [format "tied inputs: %-24s %4d pins" $name [llength $iterms]]
+  puts [format "tied inputs: %-24s %4d pins, %3d tie cells" $base [llength $pins] $groups]
 }
 foreach name [dict keys $old_nets] {
   set net [$block findNet $name]

@@ -22,7 +22,7 @@ set side_pin_ceiling     0.95
 if {$design eq "pfe_bank"} {
   set target_utilization  62.0
   set utilization_margin   2.0
-  set target_top_layer    M6
+  set target_top_layer    M5
   set pin_sides {
     north  {clk rst bank_id* scan_* lk_* bid_* gnt_* refuse* cret_*}
     west   {rq_in_* ld_in* ak_in* fl_out*}
@@ -343,10 +343,14 @@ foreach bterm [$block getBTerms] {
     north {
       set middle $centre
       set span   $north_span
+      # a bank's north pins face the die's centre from its east end
+      if {$design eq "pfe_bank"} {
+        set middle [expr {$die_w - $north_east_margin - $north_span / 2.0}]
+      }
       if {$design eq "pfe_top" && [regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]
           && $chain < $banks * $bank_scan_chains} {
         set bank   [expr {$chain / $bank_scan_chains}]
-        set middle [expr {$edge_margin + $bank * ($bank_width + $channel_width) + $bank_width / 2}]
+        set middle [expr {[lindex $bank_origins $bank] + $bank_width / 2}]
         set span   $scan_pin_span
       }
       if {abs($x - $middle) > $span / 2.0} {

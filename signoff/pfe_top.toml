@@ -2,7 +2,9 @@
 # pfe_top.toml  Sign-off configuration of the top level
 # -----------------------------------------------------------------------------
 
-include = "signoff/pfe_top.limits.toml"
+# Each revision adds a file of its own: the reduced one holds its [frozen]
+# table against the base and its own targets.
+include = ["signoff/pfe_top.limits.toml", "signoff/pfe_top.$variant.toml"]
 name    = "pfe_top-$variant"
 design  = "designs/pfe_top.json"
 
@@ -111,36 +113,78 @@ reason = "held stable while the request is up, and read only after the synchroni
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 28.540, 23.500], ["M9", 28.540, 27.500], ["M9", 28.540, 31.500], ["M9", 124.540, 23.500], ["M9", 124.540, 27.500], ["M9", 124.540, 31.500],
-  ["M9", 220.540, 23.500], ["M9", 220.540, 27.500], ["M9", 220.540, 31.500], ["M9", 332.540, 23.500], ["M9", 332.540, 27.500], ["M9", 332.540, 31.500],
-  ["M9", 428.540, 23.500], ["M9", 428.540, 27.500], ["M9", 428.540, 31.500], ["M9", 524.540, 23.500], ["M9", 524.540, 27.500], ["M9", 524.540, 31.500],
-  ["M9", 620.540, 23.500], ["M9", 620.540, 27.500], ["M9", 620.540, 31.500], ["M9", 732.540, 23.500], ["M9", 732.540, 27.500], ["M9", 732.540, 31.500],
-  ["M9", 828.540, 23.500], ["M9", 828.540, 27.500], ["M9", 828.540, 31.500], ["M9", 924.540, 23.500], ["M9", 924.540, 27.500], ["M9", 924.540, 31.500],
-  ["M9", 76.540, 73.500], ["M9", 76.540, 77.500], ["M9", 76.540, 81.500], ["M9", 172.540, 73.500], ["M9", 172.540, 77.500], ["M9", 172.540, 81.500],
-  ["M9", 268.540, 73.500], ["M9", 268.540, 77.500], ["M9", 268.540, 81.500], ["M9", 380.540, 73.500], ["M9", 380.540, 77.500], ["M9", 380.540, 81.500],
-  ["M9", 476.540, 73.500], ["M9", 476.540, 77.500], ["M9", 476.540, 81.500], ["M9", 572.540, 73.500], ["M9", 572.540, 77.500], ["M9", 572.540, 81.500],
-  ["M9", 668.540, 73.500], ["M9", 668.540, 77.500], ["M9", 668.540, 81.500], ["M9", 780.540, 73.500], ["M9", 780.540, 77.500], ["M9", 780.540, 81.500],
-  ["M9", 876.540, 73.500], ["M9", 876.540, 77.500], ["M9", 876.540, 81.500], ["M9", 972.540, 73.500], ["M9", 972.540, 77.500], ["M9", 972.540, 81.500],
-  ["M9", 28.540, 123.500], ["M9", 28.540, 127.500], ["M9", 28.540, 131.500], ["M9", 124.540, 123.500], ["M9", 124.540, 127.500], ["M9", 124.540, 131.500],
-  ["M9", 220.540, 123.500], ["M9", 220.540, 127.500], ["M9", 220.540, 131.500], ["M9", 332.540, 123.500], ["M9", 332.540, 127.500], ["M9", 332.540, 131.500],
-  ["M9", 428.540, 123.500], ["M9", 428.540, 127.500], ["M9", 428.540, 131.500], ["M9", 524.540, 123.500], ["M9", 524.540, 127.500], ["M9", 524.540, 131.500],
-  ["M9", 620.540, 123.500], ["M9", 620.540, 127.500], ["M9", 620.540, 131.500], ["M9", 732.540, 123.500], ["M9", 732.540, 127.500], ["M9", 732.540, 131.500],
-  ["M9", 828.540, 123.500], ["M9", 828.540, 127.500], ["M9", 828.540, 131.500], ["M9", 924.540, 123.500], ["M9", 924.540, 127.500], ["M9", 924.540, 131.500]
+  ["M9", 28.540, 23.500], ["M9", 28.540, 27.500], ["M9", 28.540, 31.500], ["M9", 22.540, 23.500], ["M9", 22.540, 27.500], ["M9", 22.540, 31.500],
+  ["M9", 130.540, 23.500], ["M9", 130.540, 27.500], ["M9", 130.540, 31.500], ["M9", 124.540, 23.500], ["M9", 124.540, 27.500], ["M9", 124.540, 31.500],
+  ["M9", 118.540, 23.500], ["M9", 118.540, 27.500], ["M9", 118.540, 31.500], ["M9", 232.540, 23.500], ["M9", 232.540, 27.500], ["M9", 232.540, 31.500],
+  ["M9", 226.540, 23.500], ["M9", 226.540, 27.500], ["M9", 226.540, 31.500], ["M9", 220.540, 23.500], ["M9", 220.540, 27.500], ["M9", 220.540, 31.500],
+  ["M9", 328.540, 23.500], ["M9", 328.540, 27.500], ["M9", 328.540, 31.500], ["M9", 322.540, 23.500], ["M9", 322.540, 27.500], ["M9", 322.540, 31.500],
+  ["M9", 430.540, 23.500], ["M9", 430.540, 27.500], ["M9", 430.540, 31.500], ["M9", 424.540, 23.500], ["M9", 424.540, 27.500], ["M9", 424.540, 31.500],
+  ["M9", 418.540, 23.500], ["M9", 418.540, 27.500], ["M9", 418.540, 31.500], ["M9", 532.540, 23.500], ["M9", 532.540, 27.500], ["M9", 532.540, 31.500],
+  ["M9", 526.540, 23.500], ["M9", 526.540, 27.500], ["M9", 526.540, 31.500], ["M9", 520.540, 23.500], ["M9", 520.540, 27.500], ["M9", 520.540, 31.500],
+  ["M9", 628.540, 23.500], ["M9", 628.540, 27.500], ["M9", 628.540, 31.500], ["M9", 622.540, 23.500], ["M9", 622.540, 27.500], ["M9", 622.540, 31.500],
+  ["M9", 730.540, 23.500], ["M9", 730.540, 27.500], ["M9", 730.540, 31.500], ["M9", 724.540, 23.500], ["M9", 724.540, 27.500], ["M9", 724.540, 31.500],
+  ["M9", 718.540, 23.500], ["M9", 718.540, 27.500], ["M9", 718.540, 31.500], ["M9", 832.540, 23.500], ["M9", 832.540, 27.500], ["M9", 832.540, 31.500],
+  ["M9", 826.540, 23.500], ["M9", 826.540, 27.500], ["M9", 826.540, 31.500], ["M9", 820.540, 23.500], ["M9", 820.540, 27.500], ["M9", 820.540, 31.500],
+  ["M9", 82.540, 73.500], ["M9", 82.540, 77.500], ["M9", 82.540, 81.500], ["M9", 76.540, 73.500], ["M9", 76.540, 77.500], ["M9", 76.540, 81.500],
+  ["M9", 70.540, 73.500], ["M9", 70.540, 77.500], ["M9", 70.540, 81.500], ["M9", 178.540, 73.500], ["M9", 178.540, 77.500], ["M9", 178.540, 81.500],
+  ["M9", 172.540, 73.500], ["M9", 172.540, 77.500], ["M9", 172.540, 81.500], ["M9", 280.540, 73.500], ["M9", 280.540, 77.500], ["M9", 280.540, 81.500],
+  ["M9", 274.540, 73.500], ["M9", 274.540, 77.500], ["M9", 274.540, 81.500], ["M9", 268.540, 73.500], ["M9", 268.540, 77.500], ["M9", 268.540, 81.500],
+  ["M9", 382.540, 73.500], ["M9", 382.540, 77.500], ["M9", 382.540, 81.500], ["M9", 376.540, 73.500], ["M9", 376.540, 77.500], ["M9", 376.540, 81.500],
+  ["M9", 370.540, 73.500], ["M9", 370.540, 77.500], ["M9", 370.540, 81.500], ["M9", 478.540, 73.500], ["M9", 478.540, 77.500], ["M9", 478.540, 81.500],
+  ["M9", 472.540, 73.500], ["M9", 472.540, 77.500], ["M9", 472.540, 81.500], ["M9", 580.540, 73.500], ["M9", 580.540, 77.500], ["M9", 580.540, 81.500],
+  ["M9", 574.540, 73.500], ["M9", 574.540, 77.500], ["M9", 574.540, 81.500], ["M9", 568.540, 73.500], ["M9", 568.540, 77.500], ["M9", 568.540, 81.500],
+  ["M9", 682.540, 73.500], ["M9", 682.540, 77.500], ["M9", 682.540, 81.500], ["M9", 676.540, 73.500], ["M9", 676.540, 77.500], ["M9", 676.540, 81.500],
+  ["M9", 670.540, 73.500], ["M9", 670.540, 77.500], ["M9", 670.540, 81.500], ["M9", 778.540, 73.500], ["M9", 778.540, 77.500], ["M9", 778.540, 81.500],
+  ["M9", 772.540, 73.500], ["M9", 772.540, 77.500], ["M9", 772.540, 81.500], ["M9", 880.540, 73.500], ["M9", 880.540, 77.500], ["M9", 880.540, 81.500],
+  ["M9", 874.540, 73.500], ["M9", 874.540, 77.500], ["M9", 874.540, 81.500], ["M9", 868.540, 73.500], ["M9", 868.540, 77.500], ["M9", 868.540, 81.500],
+  ["M9", 28.540, 123.500], ["M9", 28.540, 127.500], ["M9", 28.540, 131.500], ["M9", 22.540, 123.500], ["M9", 22.540, 127.500], ["M9", 22.540, 131.500],
+  ["M9", 130.540, 123.500], ["M9", 130.540, 127.500], ["M9", 130.540, 131.500], ["M9", 124.540, 123.500], ["M9", 124.540, 127.500], ["M9", 124.540, 131.500],
+  ["M9", 118.540, 123.500], ["M9", 118.540, 127.500], ["M9", 118.540, 131.500], ["M9", 232.540, 123.500], ["M9", 232.540, 127.500], ["M9", 232.540, 131.500],
+  ["M9", 226.540, 123.500], ["M9", 226.540, 127.500], ["M9", 226.540, 131.500], ["M9", 220.540, 123.500], ["M9", 220.540, 127.500], ["M9", 220.540, 131.500],
+  ["M9", 328.540, 123.500], ["M9", 328.540, 127.500], ["M9", 328.540, 131.500], ["M9", 322.540, 123.500], ["M9", 322.540, 127.500], ["M9", 322.540, 131.500],
+  ["M9", 430.540, 123.500], ["M9", 430.540, 127.500], ["M9", 430.540, 131.500], ["M9", 424.540, 123.500], ["M9", 424.540, 127.500], ["M9", 424.540, 131.500],
+  ["M9", 418.540, 123.500], ["M9", 418.540, 127.500], ["M9", 418.540, 131.500], ["M9", 532.540, 123.500], ["M9", 532.540, 127.500], ["M9", 532.540, 131.500],
+  ["M9", 526.540, 123.500], ["M9", 526.540, 127.500], ["M9", 526.540, 131.500], ["M9", 520.540, 123.500], ["M9", 520.540, 127.500], ["M9", 520.540, 131.500],
+  ["M9", 628.540, 123.500], ["M9", 628.540, 127.500], ["M9", 628.540, 131.500], ["M9", 622.540, 123.500], ["M9", 622.540, 127.500], ["M9", 622.540, 131.500],
+  ["M9", 730.540, 123.500], ["M9", 730.540, 127.500], ["M9", 730.540, 131.500], ["M9", 724.540, 123.500], ["M9", 724.540, 127.500], ["M9", 724.540, 131.500],
+  ["M9", 718.540, 123.500], ["M9", 718.540, 127.500], ["M9", 718.540, 131.500], ["M9", 832.540, 123.500], ["M9", 832.540, 127.500], ["M9", 832.540, 131.500],
+  ["M9", 826.540, 123.500], ["M9", 826.540, 127.500], ["M9", 826.540, 131.500], ["M9", 820.540, 123.500], ["M9", 820.540, 127.500], ["M9", 820.540, 131.500]
 ]
 sources.VSS = [
-  ["M9", 68.540, 23.500], ["M9", 68.540, 27.500], ["M9", 68.540, 31.500], ["M9", 180.540, 23.500], ["M9", 180.540, 27.500], ["M9", 180.540, 31.500],
-  ["M9", 276.540, 23.500], ["M9", 276.540, 27.500], ["M9", 276.540, 31.500], ["M9", 372.540, 23.500], ["M9", 372.540, 27.500], ["M9", 372.540, 31.500],
-  ["M9", 468.540, 23.500], ["M9", 468.540, 27.500], ["M9", 468.540, 31.500], ["M9", 580.540, 23.500], ["M9", 580.540, 27.500], ["M9", 580.540, 31.500],
-  ["M9", 676.540, 23.500], ["M9", 676.540, 27.500], ["M9", 676.540, 31.500], ["M9", 772.540, 23.500], ["M9", 772.540, 27.500], ["M9", 772.540, 31.500],
-  ["M9", 868.540, 23.500], ["M9", 868.540, 27.500], ["M9", 868.540, 31.500], ["M9", 980.540, 23.500], ["M9", 980.540, 27.500], ["M9", 980.540, 31.500],
-  ["M9", 20.540, 73.500], ["M9", 20.540, 77.500], ["M9", 20.540, 81.500], ["M9", 132.540, 73.500], ["M9", 132.540, 77.500], ["M9", 132.540, 81.500],
-  ["M9", 228.540, 73.500], ["M9", 228.540, 77.500], ["M9", 228.540, 81.500], ["M9", 324.540, 73.500], ["M9", 324.540, 77.500], ["M9", 324.540, 81.500],
-  ["M9", 420.540, 73.500], ["M9", 420.540, 77.500], ["M9", 420.540, 81.500], ["M9", 532.540, 73.500], ["M9", 532.540, 77.500], ["M9", 532.540, 81.500],
-  ["M9", 628.540, 73.500], ["M9", 628.540, 77.500], ["M9", 628.540, 81.500], ["M9", 724.540, 73.500], ["M9", 724.540, 77.500], ["M9", 724.540, 81.500],
-  ["M9", 820.540, 73.500], ["M9", 820.540, 77.500], ["M9", 820.540, 81.500], ["M9", 932.540, 73.500], ["M9", 932.540, 77.500], ["M9", 932.540, 81.500],
-  ["M9", 68.540, 123.500], ["M9", 68.540, 127.500], ["M9", 68.540, 131.500], ["M9", 180.540, 123.500], ["M9", 180.540, 127.500], ["M9", 180.540, 131.500],
-  ["M9", 276.540, 123.500], ["M9", 276.540, 127.500], ["M9", 276.540, 131.500], ["M9", 372.540, 123.500], ["M9", 372.540, 127.500], ["M9", 372.540, 131.500],
-  ["M9", 468.540, 123.500], ["M9", 468.540, 127.500], ["M9", 468.540, 131.500], ["M9", 580.540, 123.500], ["M9", 580.540, 127.500], ["M9", 580.540, 131.500],
-  ["M9", 676.540, 123.500], ["M9", 676.540, 127.500], ["M9", 676.540, 131.500], ["M9", 772.540, 123.500], ["M9", 772.540, 127.500], ["M9", 772.540, 131.500],
-  ["M9", 868.540, 123.500], ["M9", 868.540, 127.500], ["M9", 868.540, 131.500], ["M9", 980.540, 123.500], ["M9", 980.540, 127.500], ["M9", 980.540, 131.500]
+  ["M9", 79.540, 23.500], ["M9", 79.540, 27.500], ["M9", 79.540, 31.500], ["M9", 73.540, 23.500], ["M9", 73.540, 27.500], ["M9", 73.540, 31.500],
+  ["M9", 67.540, 23.500], ["M9", 67.540, 27.500], ["M9", 67.540, 31.500], ["M9", 181.540, 23.500], ["M9", 181.540, 27.500], ["M9", 181.540, 31.500],
+  ["M9", 175.540, 23.500], ["M9", 175.540, 27.500], ["M9", 175.540, 31.500], ["M9", 169.540, 23.500], ["M9", 169.540, 27.500], ["M9", 169.540, 31.500],
+  ["M9", 277.540, 23.500], ["M9", 277.540, 27.500], ["M9", 277.540, 31.500], ["M9", 271.540, 23.500], ["M9", 271.540, 27.500], ["M9", 271.540, 31.500],
+  ["M9", 379.540, 23.500], ["M9", 379.540, 27.500], ["M9", 379.540, 31.500], ["M9", 373.540, 23.500], ["M9", 373.540, 27.500], ["M9", 373.540, 31.500],
+  ["M9", 367.540, 23.500], ["M9", 367.540, 27.500], ["M9", 367.540, 31.500], ["M9", 481.540, 23.500], ["M9", 481.540, 27.500], ["M9", 481.540, 31.500],
+  ["M9", 475.540, 23.500], ["M9", 475.540, 27.500], ["M9", 475.540, 31.500], ["M9", 469.540, 23.500], ["M9", 469.540, 27.500], ["M9", 469.540, 31.500],
+  ["M9", 577.540, 23.500], ["M9", 577.540, 27.500], ["M9", 577.540, 31.500], ["M9", 571.540, 23.500], ["M9", 571.540, 27.500], ["M9", 571.540, 31.500],
+  ["M9", 679.540, 23.500], ["M9", 679.540, 27.500], ["M9", 679.540, 31.500], ["M9", 673.540, 23.500], ["M9", 673.540, 27.500], ["M9", 673.540, 31.500],
+  ["M9", 667.540, 23.500], ["M9", 667.540, 27.500], ["M9", 667.540, 31.500], ["M9", 781.540, 23.500], ["M9", 781.540, 27.500], ["M9", 781.540, 31.500],
+  ["M9", 775.540, 23.500], ["M9", 775.540, 27.500], ["M9", 775.540, 31.500], ["M9", 769.540, 23.500], ["M9", 769.540, 27.500], ["M9", 769.540, 31.500],
+  ["M9", 877.540, 23.500], ["M9", 877.540, 27.500], ["M9", 877.540, 31.500], ["M9", 871.540, 23.500], ["M9", 871.540, 27.500], ["M9", 871.540, 31.500],
+  ["M9", 31.540, 73.500], ["M9", 31.540, 77.500], ["M9", 31.540, 81.500], ["M9", 25.540, 73.500], ["M9", 25.540, 77.500], ["M9", 25.540, 81.500],
+  ["M9", 19.540, 73.500], ["M9", 19.540, 77.500], ["M9", 19.540, 81.500], ["M9", 127.540, 73.500], ["M9", 127.540, 77.500], ["M9", 127.540, 81.500],
+  ["M9", 121.540, 73.500], ["M9", 121.540, 77.500], ["M9", 121.540, 81.500], ["M9", 229.540, 73.500], ["M9", 229.540, 77.500], ["M9", 229.540, 81.500],
+  ["M9", 223.540, 73.500], ["M9", 223.540, 77.500], ["M9", 223.540, 81.500], ["M9", 217.540, 73.500], ["M9", 217.540, 77.500], ["M9", 217.540, 81.500],
+  ["M9", 331.540, 73.500], ["M9", 331.540, 77.500], ["M9", 331.540, 81.500], ["M9", 325.540, 73.500], ["M9", 325.540, 77.500], ["M9", 325.540, 81.500],
+  ["M9", 319.540, 73.500], ["M9", 319.540, 77.500], ["M9", 319.540, 81.500], ["M9", 427.540, 73.500], ["M9", 427.540, 77.500], ["M9", 427.540, 81.500],
+  ["M9", 421.540, 73.500], ["M9", 421.540, 77.500], ["M9", 421.540, 81.500], ["M9", 529.540, 73.500], ["M9", 529.540, 77.500], ["M9", 529.540, 81.500],
+  ["M9", 523.540, 73.500], ["M9", 523.540, 77.500], ["M9", 523.540, 81.500], ["M9", 517.540, 73.500], ["M9", 517.540, 77.500], ["M9", 517.540, 81.500],
+  ["M9", 631.540, 73.500], ["M9", 631.540, 77.500], ["M9", 631.540, 81.500], ["M9", 625.540, 73.500], ["M9", 625.540, 77.500], ["M9", 625.540, 81.500],
+  ["M9", 619.540, 73.500], ["M9", 619.540, 77.500], ["M9", 619.540, 81.500], ["M9", 727.540, 73.500], ["M9", 727.540, 77.500], ["M9", 727.540, 81.500],
+  ["M9", 721.540, 73.500], ["M9", 721.540, 77.500], ["M9", 721.540, 81.500], ["M9", 829.540, 73.500], ["M9", 829.540, 77.500], ["M9", 829.540, 81.500],
+  ["M9", 823.540, 73.500], ["M9", 823.540, 77.500], ["M9", 823.540, 81.500], ["M9", 817.540, 73.500], ["M9", 817.540, 77.500], ["M9", 817.540, 81.500],
+  ["M9", 79.540, 123.500], ["M9", 79.540, 127.500], ["M9", 79.540, 131.500], ["M9", 73.540, 123.500], ["M9", 73.540, 127.500], ["M9", 73.540, 131.500],
+  ["M9", 67.540, 123.500], ["M9", 67.540, 127.500], ["M9", 67.540, 131.500], ["M9", 181.540, 123.500], ["M9", 181.540, 127.500], ["M9", 181.540, 131.500],
+  ["M9", 175.540, 123.500], ["M9", 175.540, 127.500], ["M9", 175.540, 131.500], ["M9", 169.540, 123.500], ["M9", 169.540, 127.500], ["M9", 169.540, 131.500],
+  ["M9", 277.540, 123.500], ["M9", 277.540, 127.500], ["M9", 277.540, 131.500], ["M9", 271.540, 123.500], ["M9", 271.540, 127.500], ["M9", 271.540, 131.500],
+  ["M9", 379.540, 123.500], ["M9", 379.540, 127.500], ["M9", 379.540, 131.500], ["M9", 373.540, 123.500], ["M9", 373.540, 127.500], ["M9", 373.540, 131.500],
+  ["M9", 367.540, 123.500], ["M9", 367.540, 127.500], ["M9", 367.540, 131.500], ["M9", 481.540, 123.500], ["M9", 481.540, 127.500], ["M9", 481.540, 131.500],
+  ["M9", 475.540, 123.500], ["M9", 475.540, 127.500], ["M9", 475.540, 131.500], ["M9", 469.540, 123.500], ["M9", 469.540, 127.500], ["M9", 469.540, 131.500],
+  ["M9", 577.540, 123.500], ["M9", 577.540, 127.500], ["M9", 577.540, 131.500], ["M9", 571.540, 123.500], ["M9", 571.540, 127.500], ["M9", 571.540, 131.500],
+  ["M9", 679.540, 123.500], ["M9", 679.540, 127.500], ["M9", 679.540, 131.500], ["M9", 673.540, 123.500], ["M9", 673.540, 127.500], ["M9", 673.540, 131.500],
+  ["M9", 667.540, 123.500], ["M9", 667.540, 127.500], ["M9", 667.540, 131.500], ["M9", 781.540, 123.500], ["M9", 781.540, 127.500], ["M9", 781.540, 131.500],
+  ["M9", 775.540, 123.500], ["M9", 775.540, 127.500], ["M9", 775.540, 131.500], ["M9", 769.540, 123.500], ["M9", 769.540, 127.500], ["M9", 769.540, 131.500],
+  ["M9", 877.540, 123.500], ["M9", 877.540, 127.500], ["M9", 877.540, 131.500], ["M9", 871.540, 123.500], ["M9", 871.540, 127.500], ["M9", 871.540, 131.500]
 ]

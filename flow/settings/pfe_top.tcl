@@ -28,16 +28,26 @@ interp delete $bank_settings
 # bank width is, so that both plain and mirrored banks keep their pins on the
 # top's tracks.
 set channel_width       11.88
+set side_channel_width   6.504
 set edge_margin          2.688
 set bank_bottom          2.16
 set macro_halo           1.08
 
-# The band takes 15% of the height above the banks, in whole rows. The
-# reduced revision gives up 4% of the height at the north edge, which leaves
-# about 540 horizontal tracks on M4 and M6 for some 330 long wires.
-set band_share           0.247
+# The band takes 15% of the height above the banks, in whole rows. Its long
+# wires also run on M6 over the banks, which keep that layer free of their
+# own signals. The reduced revision gives up 4% of the height at the north
+# edge.
+set band_share           0.177
 set strip_share          0.04
-set die_width          [format %.3f [expr {2 * $edge_margin + $banks * $bank_width + ($banks - 1) * $channel_width}]]
+# Bank origins from the west, with the centre channel between the third and
+# fourth bank and narrower channels between the others.
+set bank_origins {}
+set x $edge_margin
+for {set bank 0} {$bank < $banks} {incr bank} {
+  lappend bank_origins $x
+  set x [expr {$x + $bank_width + ($bank == $banks / 2 - 1 ? $channel_width : $side_channel_width)}]
+}
+set die_width          [format %.3f [expr {$x - $side_channel_width + $edge_margin}]]
 set base_height        [format %.3f [expr {round(($bank_bottom + $bank_height) / (1 - $band_share) / $row_height) * $row_height}]]
 
 # revision, base or reduced
@@ -55,11 +65,12 @@ if {$revision eq "reduced"} {
 }
 set band_height        [format %.3f [expr {$die_height - $bank_bottom - $bank_height}]]
 
-# The centre channel holds rows over the banks' whole height. The L2 port
-# registers sit at its south end under the request, credit and fill pins, and
-# the fill decode and the credit and request stages between them and the
-# band find room along it.
-set channel_rows_height [expr {$bank_height}]
+# The centre channel holds rows from the core's south edge up to the band, so
+# that its rows and the band's join without a gap. The L2 port registers sit
+# at its south end under the request, credit and fill pins, and the fill
+# decode and the credit and request stages between them and the band find
+# room along it.
+set channel_rows_height [expr {$bank_bottom + $bank_height - $core_margin}]
 
 set tap_cell           TAPCELL_ASAP7_75t_R
 set tap_distance        25
@@ -114,14 +125,17 @@ set m7_width             0.544
 set m7_spacing           0.544
 set m7_pitch            10.8
 set m7_offset            2.0
-set m8_width             1.6
-set m8_spacing           6.4
-set m8_pitch            16.0
-set m8_offset            4.0
-set m9_width             1.6
-set m9_spacing           6.4
-set m9_pitch            16.0
-set m9_offset            4.0
+# M8 and M9 carry no signal, so they take wide straps at a short pitch. With
+# 1.6 um straps at 16 um the mesh between the bump sites gave most of the
+# drop (run R22). M8 is at its widest.
+set m8_width             2.0
+set m8_spacing           1.0
+set m8_pitch             6.0
+set m8_offset            1.0
+set m9_width             2.0
+set m9_spacing           1.0
+set m9_pitch             6.0
+set m9_offset            1.0
 set m6_m7_cut_pitch      0.078
 set m8_m9_cut_pitch      0.114
 set m8_resistance        8.4e-3
@@ -137,9 +151,10 @@ set bump_y0             27.5
 # Placement
 # ------------------------------------------------------------------------------
 
-# The band is a quarter full. At 0.85 the centre ran short of horizontal
-# tracks, and at 0.50 the spread logic missed setup by a further 130 ps.
-set place_density        0.70
+# The band is a fifth full. At 0.70 the placer spread the units along the
+# band towards the six banks' pins and the credit loop missed by 107 ps. At
+# 0.90 they stay together, and the band of 17.7% still routes (runs R27, R39).
+set place_density        0.90
 set routing_layers     M2-M7
 set clock_layers       M4-M7
 
@@ -149,6 +164,9 @@ set clock_layers       M4-M7
 set port_region_density  0.30
 set port_region_margin   2.0
 set port_region_step     0.54
+
+# tied block inputs, at most this many pins a tie cell
+set tie_group_pins      12
 
 # setup repair at placement
 set repair_tns_share    100
@@ -165,9 +183,40 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_wire_layer   M5
 set macro_clock_pins   {}
 
+# The credit loop's registers hang on one buffer at their centre, so that
+# launch and capture share the tree down to it. Split at the die's centre,
+# the loop lost 152 ps to skew after global routing (run R37).
+set credit_loop_cells  {u_arbiter.credit_* u_arbiter.low_q* u_arbiter.high_q* u_arbiter.take*
+                        u_arbiter.busy* u_arbiter.gnt_* u_arbiter.pointer*}
+
+# The top's own clock pins hang on one buffer this far inside the clock pin,
+# so that the banks' clock pins take a branch of their own from the root and
+# the top's tree below it stays shallow.
+set top_branch_inset    10.0
+
+# Useful skew in the ECO stage: a register that starts at least this many
+# setup misses, with this much slack (ps) on its own inputs. After the
+# credit loop's own branch, the last misses of run R46 were single paths.
+set skew_min_paths       1
+set skew_input_room    100
+
+# The ECO stage keeps this share (%) of each slew limit in hand, because
+# routed wires came out slower: 70 scan-enable pins of the tracker ended at
+# 346 ps against 320 ps (run R41). At global route a margin changed the
+# repair's buffering and cost the top's setup.
+set slew_margin         15
+set port_buffer_cell   BUFx2_ASAP7_75t_R
+
 # repair after the tree, setup at SS and hold at FF
 set hold_margin         10
 set setup_margin         5
+
+# Setup kept in hand (ps) by the ECO stage's repair. Its hold buffers and the
+# new wires took 24 ps from the +5 ps that the repair had reached (run R47).
+set eco_setup_margin    25
+
+# repair rounds of the ECO stage
+set eco_rounds           2
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -179,10 +228,12 @@ set route_layer_adjustment {M2 0.15 M3 0.1 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
 set route_iterations     64
 
 # Detailed routing starts only from a global route without overflow and with
-# setup within this many ps of met. The top's floor is lower than the bank's
-# because a new session's estimate reads the global route 30 to 35 ps worse
-# than the stage that made it (run R17), and the routed ECO repairs the rest.
-set route_slack_floor  -40
+# setup within this many ps of met. The top's floor is lower than the bank's.
+# A new session reads the global route 20 to 35 ps worse than the stage that
+# made it (runs R17, R40), and the estimate takes the long lanes to the end
+# banks at the layers' plain width, though they are routed wide: the lookup
+# to u_bank0 read -116 ps at global route and -7 ps routed (run R37).
+set route_slack_floor -120
 
 # ------------------------------------------------------------------------------
 # Finish

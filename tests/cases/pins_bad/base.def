@@ -4,6 +4,11 @@ BUSBITCHARS "[]" ;
 DESIGN pfe_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 50000 ) ;
+COMPONENTS 3 ;
+    - u_bank0 pfe_bank + FIXED ( 2000 2000 ) N ;
+    - u_bank1 pfe_bank + FIXED ( 52000 2000 ) FN ;
+    - u_cell INVx1_ASAP7_75t_R + PLACED ( 30000 40000 ) N ;
+END COMPONENTS
 PINS 8 ;
     - e_a + NET e_a + DIRECTION OUTPUT + USE SIGNAL
       + PORT
