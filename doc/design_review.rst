@@ -14,7 +14,7 @@ any design work, by reviewers who had no part in the plan. They worked
 concrete cases through it and kept only faults that they could show with a
 failing case. The plan was then fixed. A second reading of the plan gave the
 cases DR-12 to DR-17, and the changed plan was reviewed again in the same way
-(section 3).
+(section 3). Sections 4 and 5 cover the later changes of the floorplan.
 
 2. Findings
 ===========
@@ -383,3 +383,175 @@ of the bank's edges and of the top's north and south edges, the centre
 channel's vertical tracks, the credit return wire, the IR-drop split and the
 fill tag's width. Wire and clock delays at SS, IR-drop values and the routing
 of the taller band were not checked in the review.
+
+5. Reading of the changed outline
+=================================
+
+The outline went back to a band of 15% of the die height, over a bank of
+144.936 by 112.05 um that leaves its M6 to its supply, so that the top
+routes over the banks on M6 (Specification, sections 7 and 8). Reading the
+changed specification against the requirements gave the cases below. They
+were not found by an independent review. The table lists each case, what
+the specification took and the run that covers it, and says so where
+nothing has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-39
+     - In the reduced outline about 830 nets inside the top's own units
+       cross the band's busiest cut, against about 750 tracks in its
+       14.87 um, before any long wire is counted. Moving the long wires
+       over the banks alone leaves the reduced band short of tracks.
+     - serious
+     - Some of the band's own nets also leave it for M6 over the banks,
+       through M7 legs. The banks' M6 pattern is fixed only after the top,
+       on the base's netlist, routes globally in both outlines
+       (Specification, sections 7.3 and 10). This replaces the fix of DR-22.
+     - runs R27 to R31 (the 15% band overflowed at its centre, not over
+       the banks); the reduced outline's global route on the new bank is
+       not run yet
+   * - DR-40
+     - The banks' M6 pattern is frozen for the reduced revision, but the
+       first top grid gave 3.56% on VDD and 4.66% on VSS against the top's
+       2.0% (run R22). A grid mended after the banks are frozen could need
+       other M6 shapes in them, and denser M7 straps would take the
+       vertical tracks that the top needs to reach M6 over the banks.
+     - serious
+     - The top's IR share must hold in both outlines before the banks' M6
+       pattern is fixed. The grid is strengthened on M8 and M9 and their
+       vias, with full via arrays where an M7 strap crosses a bank's M6
+       pin, and M7 keeps its pitch (Specification, section 8).
+     - own drop estimate of the placed top of run R37 (0.84% VDD, 0.96%
+       VSS); sign-off's ir check of the top and the reduced outline's drop
+       are not run yet
+   * - DR-41
+     - With the lookup, bid, grant and credit pins in the middle of the
+       bank's north edge, the wire from the die's centre to those pins of
+       ``u_bank0`` or ``u_bank5`` is about 392 um, against the band wire
+       budget of about 340 um.
+     - serious
+     - The pins sit near the bank's logical east edge, facing the die's
+       centre in every bank, so the longest band wire is about 340 um
+       (Specification, sections 7.2, 7.3 and 9.1). This replaces the fix of
+       DR-30.
+     - runs R24 to R26 (bank) and R37 (top); the farthest pin of
+       ``u_bank0`` stands 375 um from the die's centre, since a 22 um span
+       cost the bank 26 ps (run R25); floorplan check of the pin sides
+   * - DR-42
+     - The reduced band starts at about 35% on the synthesized top cells
+       and at about 47% on the base's final netlist with its repair
+       buffers, against the specified 63%. Without the starting netlist
+       stated, neither figure can be checked.
+     - minor
+     - The specification states that the reduced run starts from the base's
+       final netlist and gives about 47% (Specification, section 10).
+     - run of the reduced outline (floorplan check of the starting
+       utilization), not run yet on the new bank
+   * - DR-43
+     - With M6 free over the macros, the western macro of the side-by-side
+       pair can bring its pins out only through the 4.32 um gap on M5.
+     - serious
+     - Both macros stand one above the other along the bank's west edge,
+       with their pin edges facing east, about 67 um of the bank's 112 um
+       (Specification, section 7.2). This replaces the fixes of DR-11 and
+       DR-21.
+     - runs R24 and R26 (bank global route: M5 at 43%, no edge short of
+       tracks); floorplan check of the macro corner
+
+The changed specification then went to one fresh review, by a reviewer who
+had no part in it and read only the requirements and the specification.
+Its findings follow in section 6.
+
+6. Review of the changed specification
+======================================
+
+The reviewer worked cases through the specification of the 15% outline and
+the layout settings, without running any tool. The table lists the faults
+that it showed, with the fix and the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-44
+     - The layout settings build a band of 17.7% of the height (24.57 um)
+       and side channels of 6.504 um, a die of 912.888 by 138.78 um, while
+       the specification derives its track counts, wire lengths and drop
+       from 934.392 by 134.46 um with a band of 15%.
+     - serious
+     - The band of 15% overflowed at its centre in three attempts (runs
+       R27 to R31) and is listed as a miss. The specification states the
+       outline that is built, inside the locked bounds, beside the 15%
+       plan (Specification, section 7.1).
+     - runs R27 to R37; floorplan check (band share and aspect, listed)
+   * - DR-45
+     - Bump sites at y = 27.5 + 50k um with 16 um pads put the third row's
+       pad partly above the base die of 134.46 um and the reduced die of
+       129.08 um, and the reduced revision would then lose a row of sites.
+     - serious
+     - The feed points stand at the pad's centre and 4 um either side on
+       the straps, and all of them fall inside both outlines that are
+       built (138.78 and 133.23 um). The site grid is to be checked again
+       for the reduced outline once it is rebuilt on the new bank.
+     - bump sites written by the power grid stage; reduced outline not
+       run yet
+   * - DR-46
+     - The mesh gives 3.3 times the metal of the first grid, which removes
+       at most the mesh's share of the drop. If the 7.7 mV between VSS and
+       VDD in run R22 lay outside M8 and M9, VSS would stay near 15 mV
+       against the top's 14 mV.
+     - serious
+     - The drop is measured on the new grid before the banks' M6 is fixed.
+       An own estimate on the placed top gives 0.84% (VDD) and 0.96% (VSS),
+       worst in the band, not over the banks.
+     - own estimate on run R37; sign-off's ir check of the top
+   * - DR-47
+     - The frozen bank is timed with nothing above its M5, but the top runs
+       some 330 long wires on M6 over it, and more in the reduced
+       revision, which add coupling capacitance to the bank's M5 wires.
+     - serious
+     - The bank keeps setup and hold margin (+12.0 ps and +10.8 ps, run
+       R26). Flat timing of the top with the six banks' own parasitics does
+       not see the coupling either; it stays listed as a weakness.
+     - not covered; listed
+   * - DR-48
+     - The specification says the bank's abstract blocks M6 only at its
+       supply shapes, while the settings keep M6 blocked over a 1 um strip
+       along the north edge.
+     - minor
+     - The strip and its cause (vias on the north pins from M6, run R36)
+       are stated, and its 16 tracks are taken off the count over each
+       bank (Specification, section 7.2).
+     - run R37 (0 router violations at the banks' north edge)
+   * - DR-49
+     - The north pins of ``u_bank0`` span 91.6 to 141.6 um, so the farthest
+       pin is 376 um from the die's centre, and the walker's registers are
+       not at the centre, against the band wire budget of 340 um.
+     - minor
+     - The budget is given for the farthest pin from the placed source
+       registers. The lookup to ``u_bank0`` missed by 116 ps at global
+       route and came within 7 ps after detailed routing (run R37).
+     - run R37 (top to bank paths)
+
+The reviewer also found that a stall bit leaving the bank through a register
+would let seven lane pairs arrive after a stall, which the skid buffer of
+eight still holds, and that the edge margin of 2.688 um lies on the M5 grid,
+not off it, which does no harm because every bank origin is on the grid.
+It recomputed and found to hold the bank's area and utilization, the macro
+stack, the die of the plan, the band's and the banks' track counts, the
+pin counts of every edge, the M8 strap width against its rule, the entry
+count, the scan chain lengths and the grant-to-bid latency. It did not
+check wire delays at SS, the clock insertion and its variation, the ring
+clock's hold or the voltage at which the drop is judged.

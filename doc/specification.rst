@@ -91,8 +91,8 @@ twice only when it holds two credits, and rotates its priority for fairness.
 It refuses every other valid bid that is not busy and whose slice holds no
 credit. It updates the credit table with the grants and with the credits
 returned on the L2 port in the same cycle. The returns, and a CREDIT_INIT
-load, first cross the 110 um from the L2 port registers at the south pins in
-a register stage of their own, and then pass one more stage next to the
+load, first cross about 115 um from the L2 port registers at the south pins
+in a register stage of their own, and then pass one more stage next to the
 arbiter that holds each returned slice decoded. The credit counts hold the previous cycle's total, and
 only the flags for one credit and for two credits wait for this cycle's
 grants, through a final multiplexer steered by the two grant lanes. Lane 1
@@ -204,16 +204,16 @@ west edge to its logical east edge, next to its north edge. Banks 3 to 5 are
 placed mirrored (MY), so all chains run towards the centre channel between
 ``u_bank2`` and ``u_bank3``. The chains are listed below.
 
-=================  ===================  ==========================================
-Chain              Direction            Content and merge
-=================  ===================  ==========================================
-request            towards the centre   two lanes of valid and 64 bits, ORed
-landed             towards the centre   two lanes, each up to two tiles with
-                                        landed sector counts, ORed
-acknowledge        towards the centre   two lanes of tile and count, a bank fills
-                                        only lanes that arrive empty
-fill               away from the centre two lanes of bank, entry and request
-=================  ===================  ==========================================
+=================  ====================  ==========================================
+Chain              Direction             Content and merge
+=================  ====================  ==========================================
+request            towards the centre    two lanes of valid and 64 bits, ORed
+landed             towards the centre    two lanes, each up to two tiles with
+                                         landed sector counts, ORed
+acknowledge        towards the centre    two lanes of tile and count, a bank fills
+                                         only lanes that arrive empty
+fill               away from the centre  two lanes of bank, entry and request
+=================  ====================  ==========================================
 
 Each bank registers every chain at its input pins and again at its output
 pins, so a hop takes two cycles. A bank at hop depth ``d`` (1 for
@@ -347,36 +347,73 @@ section 11.3.
 7.1 Outline
 -----------
 
-The die is long and thin and its size follows from the bank and from the
-band's horizontal tracks. The bank's 8,915 um2 of standard cells after the
-scan swap, at 62% of its rows, give a partition of 154.9 by 104.8 um. Its
-rows leave out a core margin of 2.16 um on every side, the two macros with
-the pin channel between them, and a halo of 2.16 um round the macros. Six
-banks, five channels of 11.88 um and two edge margins of 2.688 um give a die
-994.0 um wide. The banks stand 2.16 um above the south edge. The band is
-24.7% of the die's height, so the die is 142.0 um tall and the band 35.1 um,
-and the outline is 7.0:1. The band's height is set by the nets that cross it
-at its busiest cut (section 7.3), not by its area, and the bank is wide and
-short so that the outline stays at 7:1 with the taller band.
+The die is long and thin, about 7:1, and its size follows from the bank. The
+bank's 8,915 um2 of standard cells after the scan swap need about
+14,380 um2 of rows at 62% starting utilization. Its rows leave out a core
+margin of 2.16 um on every side and the two macros, which stand one above
+the other 2.16 um apart with a halo of 2.16 um and take 10.52 by 71.52 um,
+about 750 um2 (section 7.2). The bank's core must therefore hold about
+15,130 um2. The die's width is six bank widths plus 64.78 um of channels
+and edge margins, and its height is the bank's height plus the 2.16 um
+south margin, divided by 0.85. An outline of 7:1 therefore asks for a bank
+about 1.3 times as wide as it is tall, which with the core area gives about
+145 by 112 um.
 
-The table below gives the regions, with the starting utilization of runs
-R14 (bank) and R17 (top).
+The bank is 144.936 by 112.05 um, which is 2,684 sites and 415 rows. Its
+core of 140.616 by 107.73 um holds about 14,400 um2 of rows, which the
+bank's cells fill to about 61.9%. The width is 0.024 um off the M5 grid, as
+are the channel and the edge margin, so that plain and mirrored banks keep
+their pins on the top's tracks.
 
-=========  ==========================  ====================
-Region     Size                        Starting utilization
-=========  ==========================  ====================
-die        994.0 by 142.0 um
-band       994.0 by 35.1 um, north     14.0% (target 46%)
-bank       154.9 by 104.8 um, six      62.4% (target 62%)
-channels   11.88 um
-=========  ==========================  ====================
+Six banks, five channels of 11.88 um and two edge margins of 2.688 um give
+a die 934.392 um wide. The banks stand 2.16 um above the south edge, so
+their tops are at 114.21 um. The band takes 15% of the height above them,
+so the die is 114.21 / 0.85 = 134.37 um tall, rounded to whole rows of
+0.27 um, about 134.46 um. The band is then about 20.25 um, 15.1% of the
+height, and the die covers about 125,640 um2 at 6.95:1. The sign-off limits
+hold the die to at most 127,000 um2, which leaves room for a band of up to
+about 16% of the height, and to an aspect of 6.5 to 7.6. They hold the bank
+to at most 16,500 um2, against its 16,240 um2.
 
-The plan's estimate of 5,500 um2 of cells for a bank was 1.6 times too
-small, while the top's logic came out at about 4,760 um2. The first outline
-(run R10) had a bank of 137.2 by 118.8 um and a band of 15% of the height,
-21.3 um, which held the top at 25.5% and did not route (section 7.3). The
-band of 24.7% carries the top's own nets but holds its logic at about 14%,
-so the 46% target and the 15% band are both missed and listed as open.
+The band of 15% overflowed at its centre in three attempts (runs R27 to
+R31, run record "Band at 15% of the height"), so the built outline takes
+the most height that the locked bounds leave. The four channels away from
+the centre carry only the chain wires between neighbouring banks and are
+narrowed to 6.504 um, 0.024 um off the M5 grid as before. The centre
+channel keeps 11.88 um. The die is then 912.888 um wide, and with the band
+at 17.7% of the height, 24.57 um, it is 138.78 um tall: 126,691 um2 at
+6.58:1. The band's 15% and the outline's 7:1 are listed as misses.
+
+The regions are listed below. The starting utilizations are derived from
+the cell areas of runs R10 (bank, 8,915 um2) and R19 (top, 4,780 um2) and
+the rows of this outline.
+
+=========  ============================  ===============================
+Region     Size                          Starting utilization
+=========  ============================  ===============================
+die        934.392 by about 134.46 um
+die, as    912.888 by 138.78 um, band
+built      24.57 um (17.7%)              21.6% (run R37)
+band       934.392 by about 20.25 um,    about 26% (specification 46%)
+           north, 15% of the height
+bank       144.936 by 112.05 um, six     about 61.9% (specification 62%)
+channels   11.88 um, five
+=========  ============================  ===============================
+
+The band cannot start at 46% with this bank. The requirement's estimates
+(42,000 cells a bank and 36,000 at the top) put six banks at about seven
+times the top's area, while the built levels put them at about eleven times
+(six banks of 8,915 um2 against 4,780 um2). A band of 15% has about
+18,400 um2 of rows, so it holds the top's cells at about 26%. The 15% height
+is kept, because the reduced revision's strip comes out of it (section 10),
+and the band's starting utilization is listed as a miss with this cause.
+
+The first outline (run R10) had a bank of 137.2 by 118.8 um under a band of
+21.3 um, 15% of the height, and the top did not route, because it kept all
+of its signals in the band (section 7.3). Runs R14 to R23 used a bank of
+154.872 by 104.76 um and a band of 24.7% of the height, 35.1 um, which
+routed but held the top at 13.9% and missed the 15% height. The present
+outline returns to 15% and lets the top route over the banks on M6.
 
 Starting utilization is the standard-cell area of the placed netlist, taps
 included and before timing repair, over the core area less the macros and
@@ -385,16 +422,37 @@ their halos.
 7.2 Partition
 -------------
 
-Inside a bank, the match array sits under the lookup pins in the middle of
-the north half, the bidder and issue logic next to it, and the queues and
-the two macros in the south half. The macros stand side by side in the
-bank's south-west corner, flush with the core edges, both mirrored so that
-their pin edges face east, with a 4.32 um channel without rows between them
-for the western macro's pins. The chain pins sit on the side edges above
-them, each input pin at the height of its output pin on the other side, so
-that neighbouring banks line up across a channel. The bank's port registers
-are fenced along their edges as at the top. A partition routes to M6 and
-has its supply pins on M6.
+Inside a bank, the match array sits in the middle of the north half, with
+the bidder and issue logic next to it, and the queues fill the south half.
+The two macros stand one above the other along the bank's west edge, in its
+south-west corner, flush with the core edges, with their pin edges facing
+east towards the logic. They are 67.2 um tall together and stand 2.16 um
+apart, so the pair spans about 62% of the bank's height. They do not stand
+side by side, because the bank routes no signal on M6. The western macro of
+such a pair would face its neighbour and could bring its M4 pins out only on
+M5, through the 4.32 um gap between the two.
+
+The lookup, bid, grant and credit pins sit on the north edge near the
+bank's logical east edge, so that they face the die's centre in every bank
+(banks 3 to 5 are mirrored). The chain pins sit on the side edges above the
+macros, each input pin at the height of its output pin on the other side, so
+that neighbouring banks line up across a channel. The north pins are on M5
+and the chain pins on M4. The bank's port registers are fenced along their
+edges as at the top.
+
+A bank routes its signals on M2 to M5. Its M6 carries only the supply
+straps and the supply pins, and its abstract blocks M6 only where these
+shapes are and over a strip of 1.0 um along the north edge, so that the top
+can route over the bank (section 7.3). Over the strip the top reaches the
+north pins down M5 from the band. With M6 open there, the top's router
+landed vias from M6 on neighbouring pins and broke the end-of-line and
+short rules (run R36). The strip takes about 16 of the tracks over each
+bank. The
+routed bank of run R19 used 545 mm of signal wire, 76 mm of it on M6. On M2
+to M5 alone, all of it takes about a third of the track length that these
+layers offer in that bank's 16,224 um2 (about 1,550 mm at their track
+pitches), so the bank is expected to route without M6. The bank's global
+route shows whether it does and whether the macros' pins escape.
 
 7.3 Top
 -------
@@ -405,34 +463,57 @@ request, credit and fill pins sit on the south edge under the centre channel,
 and their wires run down the channel. The ring node sits at the west end next
 to ``ring_in_`` and ``ring_clk``, and the ring output runs along the band to
 ``ring_out_`` on the east edge. East and west pins sit below 95% of the die
-height, clear of the strip of the reduced revision. The top routes to M7.
+height, clear of the strip of the reduced revision. The top routes its
+signals on M2 to M7, and over the banks on M6 and M7.
 
-The band's horizontal tracks are its limit, because the banks own M1 to M6
-under it, the top routes no signal above M7 and M7 runs north to south. At
-the cut just west of the centre about 330 long wires cross the band: the
-lookup lanes (126), the bids of three banks (96), their grants and refusals
-(24), the credit broadcast (14), the ring output (41), the register link and
-the stall bits. The request, landed and fill traffic would add about 200
-more wires at the centre, so it runs through the banks (section 3.3).
+The band's horizontal tracks are its limit, because the top routes no
+signal above M7 and M7 runs north to south. At the cut just west of the
+centre about 330 long wires cross the band: the lookup lanes (126), the bids
+of three banks (96), their grants and refusals (24), the credit broadcast
+(14), the ring output (41), the register link and the stall bits. The
+request, landed and fill traffic would add about 200 more wires at the
+centre, so it runs through the banks (section 3.3).
 
 The first global route of the top (run record "First clock tree and
 routing") showed that the long wires are not the band's main load. About
 1,160 nets crossed the busiest vertical cut of the 21.3 um band against
-about 1,080 tracks that the router counted on M2, M4 and M6 (run R10),
-because the nets inside the walker, tracker and arbiter run along the band
-wherever their logic stands. Three placements moved the shortfall without
-removing it. The router's count scales with the band's height at about 50
-tracks per um, so the 35.1 um band has about 1,770 tracks and the same nets
-take 65% of them. The reduced band of 29.4 um has about 1,490 and they take
-78%. Both bands route globally without overflow (runs R14 to R17 and R20),
-and the base routes in detail without a violation (run R17).
+about 1,080 tracks that the router counted on M2, M4 and M6 (run R10). About
+830 of them are nets inside the walker, tracker and arbiter, which run along
+the band wherever their logic stands, so moving the long wires alone does
+not clear the cut. Three placements moved the shortfall without removing
+it. The router's count scales with the band's height at about 50 tracks per
+um.
 
-The lookup, bid, grant and credit pins of a bank sit in the middle of its
-north edge, so the longest band wire runs about 417 um from the die's centre
-to the north pins of ``u_bank0`` or ``u_bank5``, against about 373 um in the
-first outline. Every band wire of ``clk`` is registered at both ends, so it
-has a whole cycle. The ``ring_out_`` wire from the ring node at the west end
-to the east edge is about 990 um long, in the ``ring_clk`` domain of 8 ns.
+The top therefore takes horizontal tracks over the banks as well. Each bank
+offers about 1,750 M6 tracks over its 112.05 um, and its supply straps, a
+VDD and VSS pair of 0.288 um every 5.4 um, take about one in seven, which
+leaves about 1,500. The top's router puts the long band wires there first,
+with any other net that it moves out of the band, and reaches them through
+legs on M7. The band of about 20.25 um then has about 1,020 tracks for the
+about 830 nets of the top's own units, 81% of them. The reduced band has
+about 750 tracks for the same nets (section 10), so some of the units' own
+nets must leave it as well, through M7 legs to M6 over the banks.
+
+The banks' M6 pattern stays frozen with their layouts in the reduced
+revision, so it is fixed only after the top, on the base's netlist, routes
+globally in both outlines (the 15% band and the reduced band) and meets its
+static IR share in both (section 8). A change that this calls for in the
+top's netlist is made in the base. The 15% band overflowed at its centre,
+where some 400 north pins of ``u_bank2`` and ``u_bank3``, the descriptor
+and retire pins, the traffic up the centre channel and the densest logic
+meet. Three attempts did not clear it: tracks over the banks at several
+placement densities, regions for the band's units by their data flow, and
+a centre channel with rows for the L2 port registers only (runs R27 to
+R31). The band at 17.7% within the locked bounds routes globally without a
+gcell edge short of tracks (runs R32 and R37).
+
+The lookup, bid, grant and credit pins of every bank face the die's centre,
+so the longest band wire runs about 340 um from the centre, at 467.2 um, to
+those pins of ``u_bank0`` or ``u_bank5``. With the pins in the middle of the
+bank's north edge it would run about 392 um. Every band wire of ``clk`` is
+registered at both ends, so it has a whole cycle. The ``ring_out_`` wire
+from the ring node at the west end to the east edge is about 930 um long, in
+the ``ring_clk`` domain of 8 ns.
 
 Every port register of the top is placed next to its pin: each port's
 register is found by query (the flip-flop that the input drives, or that
@@ -450,12 +531,50 @@ against the banks' own insertion delay as their timing views give it. The
 ring clock's tree covers the ring node at the west end and has one branch
 along the band to the ``ring_out_`` registers at the east edge.
 
-Each bank has M1 rails and straps up to M6, with M5 straps over the macros
-and its supply pins on M6. The top adds M7 straps over the whole die and a
-mesh on M8 and M9. The top is fed at sites that stand for the chip's bump
-array, VDD and VSS on a 50 um pitch, each site the area of a 16 um pad on
-the M9 straps. The static IR drop limit of 3% per rail is shared as 1.0% in
-the bank, fed at its M6 pins, and 2.0% at the top. Each macro counts 3 mW.
+Each bank has M1 rails and straps on M5 and M6, with closer M5 straps over
+the macros, and its supply pins on M6. The top adds M7 straps over the whole
+die and a mesh on M8 and M9. The top is fed at sites that stand for the
+chip's bump array, VDD and VSS on a 50 um pitch, each site the area of a
+16 um pad on the M9 straps. Each macro counts 3 mW. The static IR drop limit
+of 3% per rail is shared between the levels, because their drops add. The
+bank takes 1.0%, fed at its M6 pins, and the top 2.0%. The drop is judged at
+the typical corner's 0.7 V, so the top's share is 14 mV.
+
+The first top grid and its drops are listed below. They were measured on the
+outline of runs R14 to R23, with the banks of run R19 drawing 27.4 mW each
+(runs R21 and R22).
+
+==================  ==========================================================
+Item                First top grid
+==================  ==========================================================
+M7 straps           0.544 um wide, 10.8 um pitch, over the whole die
+M8 and M9 straps    1.6 um wide, 16 um pitch
+bank drop           0.52%, against 1.0% (run R21)
+top drop, VDD       3.56%, 24.9 mV in ``u_bank1``, against 2.0% (run R22)
+top drop, VSS       4.66%, 32.6 mV in ``u_bank5``, against 2.0% (run R22)
+==================  ==========================================================
+
+The worst drops lie inside the bank row. The grid is strengthened in the
+layers that carry no signal of the top. M8 and M9 become wider and denser,
+with their vias, and every crossing of an M7 strap with a bank's M6 supply
+pin gets a full via array. The M7 straps keep their pitch, because denser
+M7 straps would take vertical tracks that the top needs for its legs down to
+M6 over the banks (section 7.3). The top's IR share must hold in both
+outlines before the banks' M6 pattern is fixed.
+
+The grid as built keeps M7 and takes M8 and M9 straps of 2.0 um at a 6 um
+pitch, the widest that M8 allows, 3.3 times the metal of the first mesh.
+An own estimate on the placed top of run R37, with each bank drawing
+27.4 mW and the top's cells at an activity of 0.1, gives 0.84% on VDD and
+0.96% on VSS, worst in the band near the north edge, not over the banks.
+It is an estimate with the layers' sheet resistances, not the sign-off
+figure.
+
+.. open item, cause of the VSS and VDD gap
+
+The cause of the gap between VSS and VDD (32.6 against 24.9 mV in run R22)
+is not settled. The bump sites of both nets have the same count and rows,
+and the gap stays, smaller, on the new grid, where it lies in the band.
 
 9. Budgets
 ==========
@@ -472,7 +591,7 @@ credit loop (24 bids, two-grant select, credit    one cycle, 952 ps less 30 ps a
 update)                                           the derates
 grant to the same bank's next bid at the arbiter  at most 6 cycles (5 as built)
 match compare of 2 lanes by 80 entries            one cycle, hit vectors registered
-band wire of ``clk`` between registers            at most about 420 um
+band wire of ``clk`` between registers            at most about 340 um
 port paths                                        the share of the period of each
                                                   port group (integration notes,
                                                   section 4)
@@ -488,25 +607,46 @@ from the fill pins to its release (section 3.4), about 215 cycles in all.
 Two lines a cycle need each bank to free a third of an entry a cycle, so
 ``ENTRIES`` must be at least 2 x 215 / 6 = 71.7, that is 72. The reference
 model's study picks the smallest value from 70 to 80 that sustains two lines
-a cycle with the bank hash's imbalance
-(run record "Entries study").
+a cycle with the bank hash's imbalance (run record "Entries study"). With the
+built latencies this is 76, the smallest even value at which the model
+carries at least 1995 lines per 1000 cycles. The count must be even, because
+the two macros hold the even and the odd entries. A smaller value would bring
+the block nearer the requirement's estimate of about 288,000 cells at 64
+entries (section 11.1), but it would not sustain two lines a cycle.
 
 10. Reduced revision
 ====================
 
-The north neighbour takes a strip of 4% of the die height along the north
-edge, 5.681 um of the 142.02 um. The banks' layouts and abstracts stay
-frozen and the banks keep their places, so the strip comes out of the band,
-which becomes 29.4 um tall. The top is floorplanned, placed and routed again
-from the base's netlist, with only buffering and sizing changed, and its
-clock tree may be rebuilt. South, east and west pins keep their coordinates
-exactly, and north pins keep their x positions and order and move down with
-the edge. The floorplan script copies every pin from the base's floorplan
-for this, and a pin comparison of the two placed layouts checks it.
+The north neighbour takes a strip of 4% of the base's height along the
+north edge, rounded up to the 1 nm grid so that the neighbour gets at least
+its 4%. The banks' layouts and abstracts stay frozen and the banks keep
+their places, so the strip comes out of the band. On the built outline of
+138.78 um the strip is 5.552 um, the die 133.228 um tall and the band
+19.0 um. South, east and west pins keep their coordinates exactly, and
+north pins keep their x positions and order and move down with the edge.
 
-The reduced band starts at 16.8% (run R20), against the specification's 63%,
-because the base band is sized for its tracks. This is listed as open. The
-first reduced outline, cut from the 21.3 um band (run R12), did not route.
+The reduced top starts from the base's routed netlist, without its fill,
+its taps and the buffers of its clock trees. Every other cell stays,
+the repair buffers, tie cells and scan chains included, so the reduced top
+begins with the logic that the base's sign-off judged. Its floorplan copies
+every pin from the base's routed layout, each cell starts at its place in
+the base (cells in the strip in the band's top row), and the port registers
+keep the base's regions. Placement, the clock trees, global and detailed
+routing, the ECO stage and the finish then run as for the base, and repair
+may only size and buffer cells. Three checks hold the revision to the
+base: the pin comparison of the two routed layouts (pins, the banks'
+places and the strip), the proof that the two routed netlists are equal
+register by register, and the sign-off configuration's frozen ports, logic
+and pin order.
+
+On the base's routed netlist the reduced band starts at 37.9% (run R53),
+against the specified 63%, for the cause given in section 7.1, and the miss
+is listed as open. The reduced band of 19.0 um did not route on the built
+outline: global routing failed near the centre channel at up to 389% of the
+tracks (run R53), the crowding that stopped the base's band of 15%. On the
+earlier outline, with a band of 24.7%, the same flow closed at +3.3 ps setup
+and +12.2 ps hold, proved equal to the base and kept its pins (run record
+"Reduced revision").
 
 11. Verification
 ================

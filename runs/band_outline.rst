@@ -106,7 +106,7 @@ stage's repair branch did not run, since the routed top met both margins.
 The picture below is the routed top of run R19, the rebuild of R17's flow
 after the bank's clock fix (run record "Sign-off of the new outline").
 
-.. image:: ../doc/pictures/pfe_top_final.png
+.. image:: ../doc/pictures/pfe_top_r19.png
    :width: 100%
    :alt: routed top of the new outline
 

@@ -391,13 +391,343 @@ went into.
      - --
      - 4,767 um2 (16.8%)
      - Sign-off of the new outline
+   * - R24
+     - 3deb200, bank M2-M5
+     - bank
+     - route
+     - +8.6 (-6.9 global route)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 8,913 um2 (61.9%)
+     - "Band at 15% of the height"
+   * - R25
+     - 3deb200, north span 22 um
+     - bank
+     - global route
+     - -32.9
+     - -1.5
+     - +9.9
+     - 0
+     - --
+     - 8,913 um2 (61.9%)
+     - "Band at 15% of the height"
+   * - R26
+     - 3deb200
+     - bank
+     - route, GDS
+     - +12.0 (-14.4 global route)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 8,883 um2 (61.7%)
+     - "Band at 15% of the height"
+   * - R27
+     - 3deb200, band 15%, density 0.70
+     - top
+     - global route
+     - -171.1 (-265.4 placed)
+     - -81.1
+     - +1.9
+     - 32
+     - --
+     - 4,754 um2 (25.6%)
+     - "Band at 15% of the height"
+   * - R28
+     - band 15%, density 0.90
+     - top
+     - global route
+     - -76.2 after the tree (-31.1 placed)
+     - -25.4
+     - +3.5
+     - 14,700
+     - --
+     - 4,754 um2 (25.6%)
+     - "Band at 15% of the height"
+   * - R29
+     - band 15%, unit regions
+     - top
+     - placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - legalisation failed
+     - "Band at 15% of the height"
+   * - R30
+     - band 15.5%, density 0.80
+     - top
+     - global route
+     - -98.1 after the tree (-30.8 placed)
+     - -36.2
+     - +4.5
+     - 9,635
+     - --
+     - 4,756 um2 (24.6%)
+     - "Band at 15% of the height"
+   * - R31
+     - band 15%, no channel rows
+     - top
+     - global route
+     - -96.6 after the tree (-63.3 placed)
+     - -33.0
+     - +9.1
+     - over 38,000
+     - --
+     - 4,738 um2 (25.7%)
+     - "Band at 15% of the height"
+   * - R32
+     - band 17.7%, channels 6.504 um
+     - top
+     - global route
+     - -139.5 (+21.3 placed)
+     - -45.8
+     - +4.8
+     - 0
+     - --
+     - 4,763 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R33
+     - R32, tree for timing; density 0.70
+     - top
+     - global route
+     - -776.3; -136.5
+     - -793.0; -53.1
+     - +3.5; +6.3
+     - 0
+     - --
+     - 4,763 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R34
+     - R32 routed
+     - top
+     - route
+     - -139.5 at global route
+     - --
+     - --
+     - 0
+     - 51
+     - 4,763 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R35
+     - band 24.7%, for comparison
+     - top
+     - route
+     - +21.9 at global route (+46.0 placed)
+     - 0
+     - +11.2
+     - 0
+     - 52
+     - 4,791 um2 (14.1%)
+     - "Band at 15% of the height"
+   * - R36
+     - R32, M6 kept off the bank edges by the top
+     - top
+     - route
+     - -110.9 at global route
+     - -37.1
+     - +11.9
+     - 0
+     - 144
+     - 4,763 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R37
+     - M6 strip in the bank's abstract
+     - top
+     - route
+     - -91.2 (-116.0 at global route)
+     - -11.8
+     - -30.1
+     - 0
+     - 0
+     - 4,763 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R39
+     - d8f5681, density 0.90
+     - top
+     - route, ECO, GDS
+     - -24.8 (-36.7 routed, -20.0 global route, +13.0 placed)
+     - -0.3
+     - +9.9
+     - 0
+     - 0
+     - 4,763 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R40
+     - d8f5681 at 8 threads
+     - top
+     - route, ECO, GDS
+     - -24.8, as R39
+     - -0.3
+     - +9.9
+     - 0
+     - 0
+     - 4,763 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R38
+     - working tree of 3deb200 to 7db87ad
+     - bank
+     - sign-off
+     - +12.0
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - stopped in the timing audit; 26 checks passed
+     - "Open sign-off items of R21 and R22"
+   * - R41
+     - d8f5681 (top of R40)
+     - top
+     - sign-off, --only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ir 0.62% and 0.56%; electrical open
+     - "Open sign-off items of R21 and R22"
+   * - R42
+     - 48a25a3, slew margin at global route
+     - top
+     - global route
+     - -99.1 (+4.9 placed)
+     - -23.8
+     - +6.6
+     - 0
+     - --
+     - 4,766 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R43
+     - R39 with the tree's own branches, 6 threads
+     - top
+     - route, ECO, GDS
+     - +5.0 (-18.9 global route)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 4,763 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R44
+     - R43's tree on 48a25a3
+     - top
+     - global route
+     - -77.4 (+14.3 after the tree)
+     - -18.0
+     - +10.9
+     - 0
+     - --
+     - 4,766 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R45
+     - R44 with the floor at -120 ps
+     - top
+     - route, ECO
+     - -54.0 (-67.5 routed)
+     - -15.8
+     - +9.1
+     - 0
+     - 0
+     - 4,766 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R46
+     - 40667e1, repairs of limits in the ECO stage
+     - top
+     - route, ECO, GDS
+     - -19.3 (-21.6 routed, -18.9 global route)
+     - -0.03
+     - +9.8
+     - 0
+     - 0
+     - 4,766 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R48
+     - 40667e1, ECO margin 25 ps
+     - top
+     - route, ECO, GDS
+     - -11.3
+     - -0.5
+     - +9.7
+     - 0
+     - 0
+     - 4,766 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R49
+     - 55fa7eb, two ECO rounds
+     - top
+     - route, ECO, GDS
+     - +22.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,766 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R50
+     - 56e91b9, scan enable repaired
+     - top
+     - route, ECO, GDS
+     - +21.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,766 um2 (21.6%)
+     - "Band at 15% of the height"
+   * - R51
+     - 40667e1 (bank of R26)
+     - bank
+     - sign-off
+     - +18.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - "Open sign-off items of R21 and R22"
+   * - R52
+     - da99c4a (top of R50)
+     - top
+     - sign-off
+     - +15.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - FAIL on levels alone; 28 checks passed
+     - "Open sign-off items of R21 and R22"
+   * - R53
+     - da99c4a, reduced outline
+     - top
+     - global route
+     - -127.5 after the tree
+     - -73.8
+     - +1.9
+     - over 7,300 edges
+     - --
+     - 6,392 um2 (37.9%)
+     - "Reduced revision"
+   * - R54
+     - 079a3aa (top of R50)
+     - top
+     - sign-off
+     - +15.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - "Open sign-off items of R21 and R22"
 
 2. Studies
 ==========
 
 The throughput study that sets ``ENTRIES`` is recorded in "Entries study".
 
-``runs/signoff.csv`` holds the main figures of runs R21 and R22, as
+``runs/signoff.csv`` holds the main figures of runs R51 and R54, as
 ``signoff run --record`` wrote them.
 
 3. RTL freeze
@@ -409,3 +739,17 @@ the RTL: the band, the bank's outline, the scan pins and the repair
 settings closed the top's timing. After the freeze, an RTL change needs a
 reason from a report, a review finding or a failing test, and is listed
 here with it.
+
+The changes after the freeze are listed below, with their reasons.
+
+=======  ===================================================  ==============================
+Commit   Change                                               Reason
+=======  ===================================================  ==============================
+1684f99  The bank's checks start after the first reset of     gatesim of run R22 failed at
+         8 cycles or more, behind SYNTHESIS; no cell          time 0 on every seed in
+         changes                                              ``pfe_bank_queues``
+1684f99  The entry arrays read by a run-time index have 128   review: reads past entry 75
+         rows, the spare rows tied to an idle entry           gave X, which the equivalence
+                                                              job took as a don't-care
+=======  ===================================================  ==============================
+
