@@ -19,6 +19,13 @@ rows, with the starting utilization in parentheses. The source column gives
 the commit whose files the run used, or the commit that the run's change
 went into.
 
+The commits that the source column names for runs R24 to R54 (3deb200,
+d8f5681, 7db87ad, 48a25a3, 40667e1, 55fa7eb, 56e91b9, da99c4a, 079a3aa)
+belong to a working history that was not kept. Their files in their last
+state are those of commit 50c27bc (flow, constraints and configurations)
+and 9958e28 (RTL). The release run, R55, rebuilds every level from the
+kept history with one ``make signoff``.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 14 8 10 9 10 6 7 5 18 22
@@ -745,10 +752,10 @@ The changes after the freeze are listed below, with their reasons.
 =======  ===================================================  ==============================
 Commit   Change                                               Reason
 =======  ===================================================  ==============================
-1684f99  The bank's checks start after the first reset of     gatesim of run R22 failed at
+9958e28  The bank's checks start after the first reset of     gatesim of run R22 failed at
          8 cycles or more, behind SYNTHESIS; no cell          time 0 on every seed in
          changes                                              ``pfe_bank_queues``
-1684f99  The entry arrays read by a run-time index have 128   review: reads past entry 75
+9958e28  The entry arrays read by a run-time index have 128   review: reads past entry 75
          rows, the spare rows tied to an idle entry           gave X, which the equivalence
                                                               job took as a don't-care
 =======  ===================================================  ==============================

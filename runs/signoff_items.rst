@@ -74,7 +74,7 @@ pulse, or none, while the top is still unreset, and the bank's checks then
 ran on random grants. A first fix, which started the checks at the first
 reset seen, passed in the project's simulator but failed on seed 2 of
 sign-off's. The checks now start after the first reset of at least 8
-cycles, behind ``SYNTHESIS``, so the netlist is unchanged (commit 1684f99).
+cycles, behind ``SYNTHESIS``, so the netlist is unchanged (commit 9958e28).
 The bench passes 48 of 48 runs from three random starts and from all ones,
 and ``signoff run --only gatesim`` on the top passes 24 of 24 items.
 
@@ -115,7 +115,7 @@ Reads of the entry arrays by a run-time index (lock, join and fill entries,
 the queue's next link) could pass entry 75, since the indexes are 7 bits
 wide, and read X, which the equivalence job then took as a don't-care. The
 arrays read so have 128 rows, the spare rows tied to an idle entry (commit
-1684f99), and the job runs with the RTL's X free. Both levels' synthesized
+9958e28), and the job runs with the RTL's X free. Both levels' synthesized
 netlists prove equal (bank 14 s, top 9 s). The original RTL did not prove
 with X free (inconclusive after 593 s).
 
