@@ -23,8 +23,10 @@ The commits that the source column names for runs R24 to R54 (3deb200,
 d8f5681, 7db87ad, 48a25a3, 40667e1, 55fa7eb, 56e91b9, da99c4a, 079a3aa)
 belong to a working history that was not kept. Their files in their last
 state are those of commit 50c27bc (flow, constraints and configurations)
-and 9958e28 (RTL). The release run, R55, rebuilds every level from the
-kept history with one ``make signoff``.
+and 9958e28 (RTL). Run R55, one ``make signoff`` of commit 6a16df7 from a
+fresh clone, was stopped during the bank's synthesis for lack of session
+time and gave no result, so no run has yet rebuilt the levels from the kept
+history.
 
 .. list-table::
    :header-rows: 1
