@@ -730,6 +730,127 @@ history.
      - 0
      - SIGNOFF PASS
      - "Open sign-off items of R21 and R22"
+   * - R57
+     - 61fc795 copy, wide centre channel, base places
+     - top
+     - global route, reduced
+     - -73.6 after the tree
+     - --
+     - --
+     - 220%, 778 edges
+     - --
+     - --
+     - "Reduced revision"
+   * - R58
+     - 61fc795 copy, new placement
+     - top
+     - global route, reduced
+     - -117.5 after the tree
+     - --
+     - --
+     - 293%, 4,298 edges
+     - --
+     - --
+     - "Reduced revision"
+   * - R59
+     - 61fc795 copy, wide channel, new placement
+     - top
+     - global route, reduced
+     - -39.4 after the tree
+     - --
+     - --
+     - 181%, 460 edges
+     - --
+     - --
+     - "Reduced revision"
+   * - R60
+     - as R59, banks 1.6 um lower, density 0.90
+     - top
+     - global route, reduced
+     - +3.3 after the tree
+     - --
+     - --
+     - 155%, 35 edges
+     - --
+     - --
+     - "Reduced revision"
+   * - R61
+     - as R60, density 0.85
+     - top
+     - global route, reduced
+     - -80.5 after the tree
+     - --
+     - --
+     - 151%, 21 edges
+     - --
+     - --
+     - "Reduced revision"
+   * - R62
+     - as R60, density 0.80
+     - top
+     - global route, reduced
+     - -0.8 after the tree
+     - --
+     - --
+     - 355%, 4,417 edges
+     - --
+     - --
+     - "Reduced revision"
+   * - R63
+     - as R60, density 0.75
+     - top
+     - global route, reduced
+     - -156.0 at global route
+     - --
+     - --
+     - 0; no pin access
+     - --
+     - --
+     - "Reduced revision"
+   * - R64
+     - as R59, banks 1.536 um lower, density 0.75
+     - top
+     - global route, reduced
+     - -428.2 at global route
+     - --
+     - --
+     - 0; 7,967 router faults
+     - --
+     - --
+     - "Reduced revision"
+   * - R65
+     - as R64, density 0.85
+     - top
+     - global route, reduced
+     - +4.3 after the tree
+     - --
+     - --
+     - first route overflowed
+     - --
+     - --
+     - "Reduced revision"
+   * - R66
+     - as R57, banks 1.536 um lower
+     - top
+     - global route, reduced
+     - -27.8 after the tree
+     - --
+     - --
+     - 161%, 336 edges
+     - --
+     - --
+     - "Reduced revision"
+   * - R67
+     - as R66, density 0.80
+     - top
+     - global route, reduced
+     - -866.8 at global route
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - "Reduced revision"
 
 2. Studies
 ==========
