@@ -143,7 +143,11 @@ signoff:
 	echo "signoff: every step passed"
 
 # Each run writes its figures to runs/signoff.csv. The top's runs take four
-# jobs, since one at a time per check ran out of memory (run R22).
+# jobs, since one at a time per check ran out of memory (run R22). The top's
+# configuration reads the bank's slow, typical and fast views, and the
+# layout goals build only the slow and fast ones (run R56).
+signoff-pfe_top signoff-pfe_top-reduced: views-bank
+
 signoff-pfe_bank:
 	signoff run signoff/pfe_bank.toml -D build=$(BUILD) --record
 
