@@ -297,7 +297,9 @@ limits                      the specification's         the same
 The strip comes out of the band of top logic above the banks. The reduced
 revision's timing models, abstract, netlist, SPEF and SDC are its own, and
 its ports keep the budgets of section 4. ``make check-pins`` compares the
-pins of the two placed revisions, and found 624 pins unmoved in run R23.
+pins of the two routed revisions, and found 624 pins unmoved on the
+earlier outline (run record "Reduced revision"). On the present outline the
+reduced top is not routed, so the comparison has not run on it.
 
 11. Register-file timing and layout
 ===================================
@@ -321,8 +323,10 @@ checked again with it.
 ==============
 
 The block is not signed off, because the reduced revision is not. The
-bank's whole sign-off run gives SIGNOFF PASS (run R51), and so does the
-base top's (run R54). The items that
+bank's whole sign-off run gives SIGNOFF PASS (runs R51, R56 and R68), and
+so does the base top's (run R54; on the present commit the top's run
+alone, R69, fails only ``levels`` for want of the bank's run in its build,
+see the run record "Release runs"). The items that
 stand open are listed below, each with the run that measured it.
 
 ====================================  ================================================  ============
@@ -333,8 +337,11 @@ band height                           17.7% of the die against about 15%, since 
 outline aspect                        6.58:1 against about 7:1, inside the locked       R50
                                       bounds of 6.5 to 7.6
 band starting utilization             21.6% against the specification's 46%             R50
-reduced revision                      its band of 19.0 um does not route on the         R53
-                                      present outline, and it is not signed off
+reduced revision                      its band of 19.0 um overflows at global route     R53, R56,
+                                      on the present outline; three attempts (a wider   R57 to R67
+                                      centre channel, a new placement, lower banks)
+                                      reached no overflow at -428 ps setup at best,
+                                      and it is not signed off
 ====================================  ================================================  ============
 
 The hand-off of the reduced revision follows once it is routed. These

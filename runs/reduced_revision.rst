@@ -102,7 +102,8 @@ that more nets cross every cut of the centre.
 
 Three different changes were then tried against that cause, each judged
 at global route. They ran as copies of commit 61fc795 with the settings
-below given to the reduced stages only, at 4 threads, outside ``make``,
+below given to the reduced stages only, at 4 threads (the trial detailed
+route of R64 at 8), outside ``make``,
 and none of them is in the flow. The base was that of R56 in every trial.
 
 * A. More tracks and rows at the centre, by moving the banks, which the
@@ -177,6 +178,13 @@ What each change gave:
 * At densities of 0.80 and 0.75 the band's units spread: setup after the
   global route's repair fell to between -156 and -867 ps. At 0.85 and
   0.90 they stayed together, and the centre overflowed.
+
+.. image:: ../doc/pictures/pfe_top_reduced_cts.png
+   :width: 100%
+   :alt: reduced top of run R56 after its clock tree
+
+The picture shows the reduced top of R56 after its clock tree, drawn by
+``flow/picture.tcl`` from that stage's DEF; it was not routed.
 
 5. Open
 =======

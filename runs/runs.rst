@@ -25,8 +25,12 @@ belong to a working history that was not kept. Their files in their last
 state are those of commit 50c27bc (flow, constraints and configurations)
 and 9958e28 (RTL). Run R55, one ``make signoff`` of commit 6a16df7 from a
 fresh clone, was stopped during the bank's synthesis for lack of session
-time and gave no result, so no run has yet rebuilt the levels from the kept
-history.
+time and gave no result. Run R56, ``make signoff`` of commit 61fc795,
+rebuilt both levels from the kept history and came to the figures of runs
+R26 and R50 (run record "Release runs"). Runs R57 to R67 were made on
+copies of commit 61fc795 with the changes that the run record "Reduced
+revision" lists, at 4 threads (the trial detailed route of R64 at 8),
+outside ``make``.
 
 .. list-table::
    :header-rows: 1
@@ -730,6 +734,17 @@ history.
      - 0
      - SIGNOFF PASS
      - "Open sign-off items of R21 and R22"
+   * - R56
+     - 61fc795, ``make signoff``
+     - both
+     - sign-off
+     - +18.3 bank, +21.4 top (flow)
+     - 0
+     - +10.4 bank, +10.2 top
+     - 0
+     - 0
+     - bank SIGNOFF PASS; top errored for want of the bank's typical view; reduced failed at global route
+     - "Release runs"
    * - R57
      - 61fc795 copy, wide centre channel, base places
      - top
@@ -851,6 +866,28 @@ history.
      - --
      - --
      - "Reduced revision"
+   * - R68
+     - bc0eec0, ``make signoff``
+     - both
+     - sign-off
+     - +18.3 bank
+     - 0
+     - +10.4 bank
+     - 0
+     - 0
+     - bank SIGNOFF PASS; rest not ended at this record
+     - "Release runs"
+   * - R69
+     - bc0eec0, top alone on R68's files
+     - top
+     - sign-off
+     - +15.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - FAIL on levels alone; 27 checks passed
+     - "Release runs"
 
 2. Studies
 ==========
