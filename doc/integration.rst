@@ -323,10 +323,9 @@ checked again with it.
 ==============
 
 The block is not signed off, because the reduced revision is not. The
-bank's whole sign-off run gives SIGNOFF PASS (runs R51, R56 and R68), and
-so does the base top's (run R54; on the present commit the top's run
-alone, R69, fails only ``levels`` for want of the bank's run in its build,
-see the run record "Release runs"). The items that
+bank's whole sign-off run gives SIGNOFF PASS, and so does the base top's,
+in ``make signoff`` of the release (run R68, run record "Release runs").
+The items that
 stand open are listed below, each with the run that measured it.
 
 ====================================  ================================================  ============

@@ -103,5 +103,23 @@ banks' power, in R54, it read 1.54% and 1.60%. The mutants check left six
 survivors of the draw (four of all, two of the control set) and passed.
 DRC ran on 258 of the die's 1,288 windows, as the command draws them.
 
-At the time of this record R68's top run had not ended, so its verdict,
-the reduced revision's steps and the own checks of R68 are not given here.
+R68 then ran the top's step after the bank's in one build, and it gave
+SIGNOFF PASS with ``levels`` passed, the IR drop now counting the banks'
+power. The reduced top's run errored on its missing routed layout, and the
+own checks that compare it with the base failed, each after building the
+reduced top again up to its failed global route. Every other own check
+passed with the figures of R56. R68 took 4 h 23 min, from 20:34 to 00:57.
+
+.. code-block:: none
+
+   R68 PASS  ir           2 of 2 items passed, 912 s
+   R68 PASS  drc          3 of 3 items passed, 4293 s
+   R68 PASS  levels       1 of 1 items passed, 0 s
+   R68 SIGNOFF PASS pfe_top-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   R68 signoff: failed: final-top-reduced signoff-pfe_top-reduced check-pins equiv-reduced flat-timing-reduced port-clocks-reduced
+
+The top's IR drop is 1.54% on VDD at ``u_bank0`` and 1.60% on VSS at
+``u_bank5``, against its 2.0% share, as in R54; with the bank's 0.39% the
+sum stays under 3%. ``runs/signoff.csv`` holds what the runs of R68 wrote.
+Release 1.0 is tagged on the commit that records R68; the commits after
+bc0eec0 change only documents and records.

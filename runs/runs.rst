@@ -870,12 +870,12 @@ outside ``make``.
      - bc0eec0, ``make signoff``
      - both
      - sign-off
-     - +18.3 bank
+     - +18.3 bank, +15.8 top
      - 0
-     - +10.4 bank
+     - +10.4 bank, +8.3 top
      - 0
      - 0
-     - bank SIGNOFF PASS; rest not ended at this record
+     - bank and base top SIGNOFF PASS; reduced failed at global route
      - "Release runs"
    * - R69
      - bc0eec0, top alone on R68's files
@@ -894,8 +894,10 @@ outside ``make``.
 
 The throughput study that sets ``ENTRIES`` is recorded in "Entries study".
 
-``runs/signoff.csv`` holds the main figures of runs R51 and R54, as
-``signoff run --record`` wrote them.
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote
+in run R68: those of the bank and the base top, equal to those of runs R51
+and R54, and the bench figures of the reduced top, whose other checks
+errored for want of its routed layout.
 
 3. RTL freeze
 =============

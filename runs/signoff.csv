@@ -39,3 +39,11 @@ pfe_top-base,synth_cells,30039
 pfe_top-base,throughput_margin_per_kcycle,-0.1
 pfe_top-base,timed_endpoints,28242
 pfe_top-base,wire_length_um,539805
+pfe_top-reduced,bench_cycles,13029
+pfe_top-reduced,bench_entries_per_bank,76
+pfe_top-reduced,bench_lines_per_kcycle,1999.9
+pfe_top-reduced,bench_round_trip_cycles,190
+pfe_top-reduced,bench_window_end_ns,9274.9
+pfe_top-reduced,bench_window_start_ns,1658.9
+pfe_top-reduced,synth_cells,30039
+pfe_top-reduced,throughput_margin_per_kcycle,-0.1
