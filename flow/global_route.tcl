@@ -30,8 +30,15 @@ report_worst_slack -min
 # Repair on routed wires
 # ------------------------------------------------------------------------------
 
+# The reduced top keeps the base's routed netlist, whose nets already meet
+# their limits on routed wires, and repair_design against the wires that
+# routing may add gave 17,000 to 19,000 of its nets a buffer, twice the
+# base's 8,322, so that the incremental route overflowed (runs R56 and R73).
+# Its limits are repaired in the ECO stage on the routed wires.
 global_route -start_incremental
-repair_design
+if {![info exists revision] || $revision ne "reduced"} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -71,10 +71,23 @@ puts "clock tree: [llength $tree_buffers] buffers of the base removed"
 # Base placement and port register regions
 # ------------------------------------------------------------------------------
 
-# Every cell starts where the base has it. Cells in the strip that the
-# reduced outline gives up start in the top row of the band.
+# Every cell keeps its base place across the band, and the band's rows are
+# pressed together in height: a cell's height above the band's lowest row
+# is scaled by the ratio of the two bands, so that the units keep their
+# order and their spread along the band. Pressing only the strip's cells
+# into the band's top row (runs R53 and R56) put a fifth of the cells into
+# one row, and the placement that followed spread the band's units from
+# 380 um to 580 um of its length; the long lanes then missed by 527 ps at
+# global route and their repair overflowed it. Pressed in height, the
+# band's first global route had no gcell edge short of tracks (run R73).
+# Cells below the band, in the centre channel, keep their places.
 set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
-set top_y       [expr {[$core yMax] - round($row_height * $dbu)}]
+set row_dbu     [expr {round($row_height * $dbu)}]
+set top_y       [expr {[$core yMax] - $row_dbu}]
+set band_y      [expr {[$core yMin] + int(ceil((($bank_bottom + $bank_height + $macro_halo) * $dbu - [$core yMin]) / double($row_dbu))) * $row_dbu}]
+set base_top_y  [expr {$top_y + round($strip_height * $dbu)}]
+set band_scale  [expr {double($top_y - $band_y) / ($base_top_y - $band_y)}]
+puts [format "band: rows from %.3f um pressed by %.4f" [expr {$band_y / double($dbu)}] $band_scale]
 set def_units   1
 set section     ""
 set placed      0
@@ -112,8 +125,8 @@ while {[gets $file line] >= 0} {
       }
       set x [expr {round($x * $dbu / double($def_units))}]
       set y [expr {round($y * $dbu / double($def_units))}]
-      if {$y > $top_y} {
-        set y $top_y
+      if {$y >= $band_y} {
+        set y [expr {min($top_y, $band_y + round(($y - $band_y) * $band_scale / double($row_dbu)) * $row_dbu)}]
         incr lowered
       }
       $inst setOrient [dict get $def_orients $orient]
@@ -146,7 +159,10 @@ foreach inst [$block getInsts] {
     incr unplaced
   }
 }
-puts "base placement: $placed cells placed, $lowered of them out of the strip, $unplaced cells new"
+puts "base placement: $placed cells placed, $lowered of them in the band, $unplaced cells new"
+
+# The pressed rows are legalised before the tie cells are locked in place.
+detailed_placement
 
 # The port registers keep the base's regions. A region that reaches above the
 # reduced core moves down with the north edge.
@@ -231,7 +247,11 @@ puts "tied inputs: [dict size $tied_nets] shared tie nets kept"
 # Placement from the base's
 # ------------------------------------------------------------------------------
 
-global_placement -density $place_density -timing_driven -incremental
+# The pressed base placement is only legalised. A timing-driven global
+# placement from it moved cells up to 114 um and cost 58 ps of setup at the
+# placement (run R75). The second legalisation takes the port registers
+# into their regions.
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Repair at the slow corner
