@@ -47,9 +47,9 @@ and its files are never mixed with those of the other revision.
 
 The hand-off runs no layout stage. Each level must be routed to GDS first
 (``make final-bank final-top``), and the target of a level whose routed
-files are missing fails with their names. The reduced top is not yet routed
-in detail (section 12), so ``make handoff`` stops at it, and ``make
-handoff-pfe_bank handoff-pfe_top`` gives the other two folders.
+files are missing fails with their names. The reduced top's flow stops
+before detailed routing (section 12), so ``make handoff`` stops at it, and
+``make handoff-pfe_bank handoff-pfe_top`` gives the other two folders.
 
 2.2 Files
 ---------
@@ -299,7 +299,9 @@ revision's timing models, abstract, netlist, SPEF and SDC are its own, and
 its ports keep the budgets of section 4. ``make check-pins`` compares the
 pins of the two routed revisions, and found 624 pins unmoved on the
 earlier outline (run record "Reduced revision"). On the present outline the
-reduced top is not routed, so the comparison has not run on it.
+flow does not route the reduced top; on a trial layout routed outside the
+flow (run R91) the comparison passed on the same 624 pins, with a strip of
+5.552 um (4.00%).
 
 11. Register-file timing and layout
 ===================================
@@ -336,11 +338,12 @@ band height                           17.7% of the die against about 15%, since 
 outline aspect                        6.58:1 against about 7:1, inside the locked       R50
                                       bounds of 6.5 to 7.6
 band starting utilization             21.6% against the specification's 46%             R50
-reduced revision                      its band of 19.0 um overflows at global route     R53, R56,
-                                      on the present outline; three attempts (a wider   R57 to R67
-                                      centre channel, a new placement, lower banks)
-                                      reached no overflow at -428 ps setup at best,
-                                      and it is not signed off
+reduced revision                      its band of 19.0 um is crowded at the centre on   R53, R56,
+                                      the present outline; four attempts, the last      R57 to R67,
+                                      with the base's placement pressed in height,      R70 to R91
+                                      reached a trial layout without router faults
+                                      that misses setup by 210 ps at sign-off with
+                                      46 slew limits broken, and it is not signed off
 ====================================  ================================================  ============
 
 The hand-off of the reduced revision follows once it is routed. These

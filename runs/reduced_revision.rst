@@ -186,16 +186,172 @@ What each change gave:
 The picture shows the reduced top of R56 after its clock tree, drawn by
 ``flow/picture.tcl`` from that stage's DEF; it was not routed.
 
-5. Open
+5. Fourth attempt: the band pressed in height
+=============================================
+
+The attempts of section 4 left the base's placement (A), replaced it (B) or
+spread it (C). A count of the paths of the reduced top's first global route
+in R56 showed why each start from the base lost time: the lookup lane from
+``u_walker.lk_slice`` to ``u_bank0`` read -526.9 ps, over 604 um and nine
+buffers, where the base's worst lane to that bank read -114.5 ps over
+521 um, and
+the credit loop inside ``u_arbiter`` ran 564 um of wire between registers
+139 um apart. Pressing the strip's cells into the band's top row and
+spreading them again along the band (section 4) lengthened both. The
+fourth attempt keeps every cell's place along the band and presses the
+band's rows in height instead: a cell's height above the band's lowest row
+(115.29 um) is scaled by 0.754, the ratio of the two bands' rows, and the
+placement is only legalised. The runs below were made on a copy of commit
+299675e with the base and the reduced floorplan of run R68, at 4 threads
+(the trial routes, the ECO stages of R83, R84 and R87 and the finish of
+R91 at 8), outside ``make``, with the changes that each row names.
+
+=====  ============================================  ================  ==================================
+Run    Change                                        Setup, hold (ps)  Result
+=====  ============================================  ================  ==================================
+R70    R68's tree; nets over 60 um on M6 and M7      -529.8, -76.8     repair overflowed
+R71    as R70, nets over 40 um                       -596.0, -111.0    repair overflowed
+R72    as R70, nets over 100 um                      -573.1, -120.5    repair overflowed
+R73    band pressed, legalised only                  -210.5, -24.6     first route: no edge short;
+                                                                       repair overflowed
+R74    R73, nets over 60 um on M6 and M7             -293.8, -26.9     repair overflowed
+R75    band pressed, timed global placement, and     -451.6, -58.8     repair overflowed
+       nets over 60 um on M6 and M7
+R76    R73, base's buffers kept before routing       -311.9, -78.5     repaired: -154.1, -108.8
+R77    R76 and nets over 60 um on M6 and M7          -249.1, -41.3     routed anew: -284.1, -18.4
+R78    R56's placement, base's buffers kept          -464.7, -120.5    repair overflowed
+R79    R73 with the centre channel of A              -239.7, -70.7     repair overflowed
+R80    R79 and nets over 60 um on M6 and M7          -303.2, -114.6    repair overflowed
+R81    R79, base's buffers kept                      -324.8, -75.9     repair overflowed
+R82    R73's tree, no repair at global route,        routed: -127.7,   0 router and antenna faults
+       detailed route with the floor at -1000 ps     -33.3
+R83    the ECO stage on R82                          --                26,609 router faults; failed
+R84    the ECO stage on R82 without repair_design    -173.2, +4.3      0 router faults; 39 slew faults
+       and without useful skew
+R85    R73's tree, setup and hold repair at global   -208.4, +2.0      no edge short after repair
+       route without repair_design
+R86    R85 with the repair's reachable-ends          routed: -141.2,   0 router faults
+       setting, trial route at the -1000 ps floor    -8.4
+R87    the ECO stage of R84 on R86                   --                39 router faults; extraction
+                                                                       stopped
+R89    the ECO stage on R82, limit repair without    --                2,116 buffers, 10,078 nets to
+       its margin, no useful skew                                      route again, 48,652 faults
+                                                                       after five router passes, stopped
+R90    as R89 with useful skew                       --                50,137 faults after five router
+                                                                       passes, stopped
+R91    finish of R84, pin comparison, equivalence    -173.2, +4.3      GDS; see below
+       and ``signoff run --only``
+=====  ============================================  ================  ==================================
+
+Slacks are those of the first global route, before its repair, unless the
+row says otherwise. What the runs showed:
+
+* Pressed in height, the band's first global route had no gcell edge short
+  of tracks (R73: at most 139% of what detailed routing can fill, 167
+  tracks of overflow in all, against 1,404 in R56), and 710 mm of wire
+  against 918 mm. Its setup read -210.5 ps, against -526.9 ps in R56 and
+  -114.5 ps in the base; the worst paths are the lanes to ``u_bank0`` and
+  ``u_bank5`` and the credit loop, whose wire delay over about 260 um
+  of wire read 257 ps against the base's 147 ps. The band's centre is the
+  most crowded part of the die, and the cause most likely lies there,
+  in detours and lower layers; the layer of each path was not counted.
+* At the reduced top's global route, ``repair_design`` buffered 17,000 to
+  19,000 nets for the wires that routing may add (R56, R73, R79; 8,322 in
+  the base) and the incremental route then overflowed. The reduced top
+  starts from the base's routed netlist, whose nets met their limits on
+  routed wires. With the base's buffers kept before routing (R76) it still
+  wanted buffers and was taken back for want of room in the rows. Without
+  that step (R85) the repair routed without an edge short of tracks, at
+  -208.4 ps and +2.0 ps.
+* The repair after the tree took 5,473 of the base's buffers out on the
+  placement's estimates (R73). Keeping them (R76, R81) made the first
+  global route slower, not faster.
+* Nets held to M6 and M7 (R70 to R72, R74, R77, R80) did not help. The
+  router already used M6 over the banks without them (the layout picture
+  below shows the centre's wires over ``u_bank2`` and ``u_bank3``); why
+  the held nets read slower was not traced.
+* Routed in detail from a global route without overflow, the pressed band
+  gave no router or antenna fault (R82, R86): the first routed layouts of
+  the reduced revision on the present outline. The setup miss shrank from
+  -210.5 ps at global route to -127.7 ps routed, as the base's lanes did.
+  The flow's ECO stage then failed: its limit repair added 2,078 buffers
+  and the reroute of 10,195 nets left 26,609 faults (R83). Without the
+  limit repair and the useful skew (R84), two rounds met hold and routed
+  clean, but setup fell to -173.2 ps, since the hold buffers took setup
+  slack that the repair could not win back in the full band, and 39 slew
+  limits stayed broken.
+
+R91 finished the layout of R84 to GDS (no unrouted net, no unconnected
+supply pin) and ran the revision's own checks on it, outside ``make``: the
+pin comparison passed on 624 pins (374 north, 166 south, 41 east, 43
+west), the six banks in place and a strip of 5.552 um (4.00%); the
+equivalence of its routed netlist with the base's passed (exit 0 in 1 s);
+and ``signoff run signoff/pfe_top.toml -D variant=reduced --only
+frozen,slack,electrical`` on it passed ``frozen`` and failed ``slack`` and
+``electrical``. The other checks of the sign-off command were not run on
+this layout.
+
+.. code-block:: none
+
+   R91 PASS  frozen       3 of 3 items passed, 110 s
+   R91 FAIL  electrical   9 of 13 items passed, 298 s
+   R91         fail slew/func/SS: 46 pins over; worst hold9490/A 0.4325 ns (at most 0.32), _43638_/A2 0.4238 ns (at most 0.32)
+   R91 FAIL  slack        34 of 36 items passed, 298 s
+   R91         fail setup/func/SS: -0.20981 ns (at least 0), desc_data[223] to u_desc_queue.pin_data[223]$_DFF_P_/D; 891 of 13888 endpoints miss, by 21.53 ns in all
+   R91         fail setup/func/TT: -0.019971 ns (at least 0), desc_data[223] to u_desc_queue.pin_data[223]$_DFF_P_/D; 1 of 13888 endpoints miss, by 0.01997 ns in all
+   R91 figures: period_ns=0.952 setup_slack_ns=-0.20981 hold_slack_ns=0.00898
+
+Sign-off reads the setup of this layout 37 ps worse than the flow
+(-209.8 ps against -173.2 ps), at an input of the north edge; the cause
+of that difference was not traced.
+
+.. image:: ../doc/pictures/pfe_top_reduced_r82_route.png
+   :width: 100%
+   :alt: reduced top of run R82, routed, band pressed in height
+
+The picture shows the routed reduced top of R82, drawn by
+``flow/picture.tcl`` from the trial's routed DEF; the run's floor for
+detailed routing was lowered, so the flow would not have routed it.
+
+The pressed placement and the global route without ``repair_design``
+went into the flow in commit a36ba38 (runs R73 and R85). Run R88,
+``make final-top-reduced`` of that commit, from a fresh
+clone at 8 threads, built both levels and the reduced top in about 12
+minutes (it went on from the synthesis and bank stages of a first try
+whose global-route script stopped on the bank, mended in that commit
+before the run; their inputs are unchanged). The base's routed DEFs and
+netlists came out identical to those of run R68. The reduced top started
+at 37.9% with +41.4 ps of setup at placement, had +6.9 ps and +10.6 ps
+after its tree, and routed globally without a gcell edge short of tracks
+at -208.4 ps and +2.0 ps, the figures of R85. It then stopped at the gate
+of detailed routing, which read -221.8 ps in its own session against the
+floor of -120 ps:
+
+.. code-block:: none
+
+   R88 band: rows from 115.290 um pressed by 0.7539
+   R88 [INFO GRT-9011] Tightest area (519.8, 109.4) (522.1, 111.7) um: 139% of what detailed routing can fill; 4.1% of the die is above 100%.
+   R88 worst slack max -208.37
+   R88 Error: route.tcl, 28 route: setup misses by 221.8 ps at global route, past the floor of -120 ps
+
+6. Open
 =======
 
-The reduced revision is not signed off. Its best figures are those of
-R64 (global route without overflow, setup -428.2 ps, 7,967 violations left
-by the detailed router) and of R63 (no overflow and -156.0 ps, with the
-banks off the pin grid). The cause is the band's centre: the base's top
-logic, in a band of 19.0 um (20.6 um with the banks lowered), needs more
-tracks at the centre than the band has, and spreading the logic to make
-room lengthens the lanes to the end banks past the cycle. The locked limits
-hold the top's signals to M7, and the locked area holds the base's height,
-so neither more layers nor a taller band is open. The reduced flow of the
-build remains that of R53 and R56.
+The reduced revision is not signed off. Its best figures are those of the
+band pressed in height: a global route without a gcell edge short of
+tracks at -208.4 ps (R85, and R88 in ``make``), a detailed route without
+faults at -127.7 ps setup and -33.3 ps hold (R82), and after an ECO stage
+without limit repair -173.2 ps and +4.3 ps with 46 slew limits broken at
+SS (R84 and R91; sign-off's setup -209.8 ps). The pin comparison, the
+equivalence with the base and the sign-off command's ``frozen`` check
+pass on that trial layout (R91). The cause is the band's centre: the
+base's top logic in a band of 19.0 um meets crowded tracks there, so its
+lanes to the end banks and the arbiter's credit loop come out slower than
+in the base, and the repairs that would win the time back, and the limit
+repair, need room and tracks that the full band does not have: their
+reroutes left 26,609 to 50,137 router faults (R83, R89, R90). The locked
+limits hold the top's signals to M7, and the locked area holds the base's
+height, so neither more layers nor a taller band is open. The build's
+reduced flow is that of R88: it routes globally without overflow and
+stops at the gate of detailed routing, since setup misses by more than its
+floor.

@@ -30,7 +30,10 @@ rebuilt both levels from the kept history and came to the figures of runs
 R26 and R50 (run record "Release runs"). Runs R57 to R67 were made on
 copies of commit 61fc795 with the changes that the run record "Reduced
 revision" lists, at 4 threads (the trial detailed route of R64 at 8),
-outside ``make``.
+outside ``make``. Runs R70 to R87 and R89 to R91 were made in the same way on a copy of
+commit 299675e with the base and the reduced floorplan of run R68 (trial
+routes and ECO stages at 8 threads); the run record "Reduced revision"
+lists their changes.
 
 .. list-table::
    :header-rows: 1
@@ -888,6 +891,248 @@ outside ``make``.
      - 0
      - FAIL on levels alone; 27 checks passed
      - "Release runs"
+   * - R70
+     - 299675e copy, R68's reduced tree, nets over 60 um held to M6 and M7
+     - top
+     - reduced
+     - -529.8 at global route
+     - --
+     - -76.8
+     - repair overflowed
+     - --
+     - --
+     - "Reduced revision"
+   * - R71
+     - as R70, nets over 40 um
+     - top
+     - reduced
+     - -596.0 at global route
+     - --
+     - -111.0
+     - repair overflowed
+     - --
+     - --
+     - "Reduced revision"
+   * - R72
+     - as R70, nets over 100 um
+     - top
+     - reduced
+     - -573.1 at global route
+     - --
+     - -120.5
+     - repair overflowed
+     - --
+     - --
+     - "Reduced revision"
+   * - R73
+     - 299675e copy, band pressed in height, legalised
+     - top
+     - reduced
+     - -210.5 at global route
+     - --
+     - -24.6
+     - 0 at first route; repair overflowed
+     - --
+     - --
+     - "Reduced revision"
+   * - R74
+     - as R73, nets over 60 um on M6 and M7
+     - top
+     - reduced
+     - -293.8 at global route
+     - --
+     - -26.9
+     - repair overflowed
+     - --
+     - --
+     - "Reduced revision"
+   * - R75
+     - band pressed, timed global placement, nets over 60 um on M6 and M7
+     - top
+     - reduced
+     - -451.6 at global route
+     - --
+     - -58.8
+     - repair overflowed
+     - --
+     - --
+     - "Reduced revision"
+   * - R76
+     - as R73, base's buffers kept before routing
+     - top
+     - reduced
+     - -154.1 after repair
+     - --
+     - -108.8
+     - 0
+     - --
+     - --
+     - "Reduced revision"
+   * - R77
+     - as R76, nets over 60 um on M6 and M7
+     - top
+     - reduced
+     - -284.1 after repair
+     - --
+     - -18.4
+     - 0, routed anew
+     - --
+     - --
+     - "Reduced revision"
+   * - R78
+     - R56's placement, base's buffers kept
+     - top
+     - reduced
+     - -464.7 at global route
+     - --
+     - -120.5
+     - repair overflowed
+     - --
+     - --
+     - "Reduced revision"
+   * - R79
+     - as R73, centre channel of 29.16 um
+     - top
+     - reduced
+     - -239.7 at global route
+     - --
+     - -70.7
+     - repair overflowed
+     - --
+     - --
+     - "Reduced revision"
+   * - R80
+     - as R79, nets over 60 um on M6 and M7
+     - top
+     - reduced
+     - -303.2 at global route
+     - --
+     - -114.6
+     - repair overflowed
+     - --
+     - --
+     - "Reduced revision"
+   * - R81
+     - as R79, base's buffers kept
+     - top
+     - reduced
+     - -324.8 at global route
+     - --
+     - -75.9
+     - repair overflowed
+     - --
+     - --
+     - "Reduced revision"
+   * - R82
+     - R73's tree, no repair at global route, trial detailed route
+     - top
+     - reduced
+     - -127.7 routed
+     - --
+     - -33.3
+     - 0
+     - 0
+     - --
+     - "Reduced revision"
+   * - R83
+     - flow's ECO stage on R82
+     - top
+     - reduced
+     - --
+     - --
+     - --
+     - --
+     - 26,609
+     - --
+     - "Reduced revision"
+   * - R84
+     - ECO stage on R82 without repair_design and useful skew
+     - top
+     - reduced
+     - -173.2 after ECO
+     - --
+     - +4.3
+     - --
+     - 0; 39 slew faults
+     - --
+     - "Reduced revision"
+   * - R85
+     - R73's tree, global route repair without repair_design
+     - top
+     - reduced
+     - -208.4 after repair
+     - --
+     - +2.0
+     - 0
+     - --
+     - --
+     - "Reduced revision"
+   * - R86
+     - as R85, reachable-ends setting, trial detailed route
+     - top
+     - reduced
+     - -141.2 routed
+     - --
+     - -8.4
+     - 0
+     - 0
+     - --
+     - "Reduced revision"
+   * - R87
+     - ECO stage of R84 on R86
+     - top
+     - reduced
+     - --
+     - --
+     - --
+     - --
+     - 39; extraction stopped
+     - --
+     - "Reduced revision"
+   * - R88
+     - a36ba38, ``make final-top-reduced``
+     - top
+     - reduced
+     - -208.4 after repair
+     - --
+     - +2.0
+     - 0
+     - --
+     - stopped at the gate of detailed routing
+     - "Reduced revision"
+   * - R89
+     - flow's ECO stage on R82, limit repair without margin, no useful skew
+     - top
+     - reduced
+     - --
+     - --
+     - --
+     - --
+     - 48,652 after five router passes; stopped
+     - --
+     - "Reduced revision"
+   * - R90
+     - as R89 with useful skew
+     - top
+     - reduced
+     - --
+     - --
+     - --
+     - --
+     - 50,137 after five router passes; stopped
+     - --
+     - "Reduced revision"
+   * - R91
+     - finish of R84, pins, equivalence, ``signoff run --only``
+     - top
+     - sign-off, reduced
+     - -209.8 (sign-off)
+     - -21.5
+     - +9.0
+     - --
+     - 0; 46 slew faults
+     - frozen passed; slack and electrical failed
+     - "Reduced revision"
 
 2. Studies
 ==========
