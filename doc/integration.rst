@@ -79,7 +79,11 @@ The bank's abstract and timing views are those that the flow writes for the
 top, and the top's are written from its routed database in the same way,
 one corner in a session. The timing models are written from the constraints
 without the port drivers, because a driver would be counted into every arc.
-Each arc from a clock pin includes the block's clock insertion delay. The
+Each arc from a clock pin includes the block's clock insertion delay. With
+several corners loaded in one session, a fast view takes the slow corner's
+clock-to-output and hides hold misses at the top; in the bank's views of
+run R88 the arc from ``clk`` to ``scan_out[7]`` starts at 499.3 ps in the
+slow view and at 270.8 ps in the fast one. The
 corners of the timing views are listed below.
 
 =========  ==========  =========  ============
@@ -340,7 +344,7 @@ outline aspect                        6.58:1 against about 7:1, inside the locke
 band starting utilization             21.6% against the specification's 46%             R50
 reduced revision                      its band of 19.0 um is crowded at the centre on   R53, R56,
                                       the present outline; four attempts, the last      R57 to R67,
-                                      with the base's placement pressed in height,      R70 to R91
+                                      with the base's placement pressed in height,      R70 to R92
                                       reached a trial layout without router faults
                                       that misses setup by 210 ps at sign-off with
                                       46 slew limits broken, and it is not signed off

@@ -15,10 +15,14 @@ the base's routed netlist and DEF, less fill, taps and the buffers of the
 clock trees, so it begins with the logic that the base's sign-off judged.
 Its floorplan copies every pin from the base's routed layout: south, east
 and west pins keep their shapes, and north pins move down with the edge.
-Each cell starts at its base place, cells in the strip in the band's top
-row, and the port registers keep the base's regions. Placement, the clock
-trees, global and detailed routing, the ECO stage and the finish then run
-as for the base, and repair only sizes and buffers cells
+Each cell starts at its base place, and the port registers keep the
+base's regions. Up to commit a36ba38 the cells in the strip started in the
+band's top row and a global placement followed; from that commit the
+band's rows are pressed in height and the placement is only legalised
+(section 5). The clock trees, global and detailed routing, the ECO stage
+and the finish then run as for the base, except that the reduced global
+route leaves out ``repair_design`` (section 5), and repair only sizes and
+buffers cells
 (``set_opt_config -keep_logic 1`` in the tool layer). Without that setting
 the first reduced placement rebuilt 207 cones of logic.
 
@@ -241,6 +245,8 @@ R90    as R89 with useful skew                       --                50,137 fa
                                                                        passes, stopped
 R91    finish of R84, pin comparison, equivalence    -173.2, +4.3      GDS; see below
        and ``signoff run --only``
+R92    R73's tree, the 936 nets of the 300 worst     -262.7, -69.1     second global route slower;
+       paths held to M4 to M7, routed again                            stopped
 =====  ============================================  ================  ==================================
 
 Slacks are those of the first global route, before its repair, unless the
@@ -266,7 +272,8 @@ row says otherwise. What the runs showed:
 * The repair after the tree took 5,473 of the base's buffers out on the
   placement's estimates (R73). Keeping them (R76, R81) made the first
   global route slower, not faster.
-* Nets held to M6 and M7 (R70 to R72, R74, R77, R80) did not help. The
+* Nets held to M6 and M7 (R70 to R72, R74, R77, R80), or the nets of the
+  worst paths held to M4 to M7 (R92), did not help. The
   router already used M6 over the banks without them (the layout picture
   below shows the centre's wires over ``u_bank2`` and ``u_bank3``); why
   the held nets read slower was not traced.
