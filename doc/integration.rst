@@ -344,7 +344,7 @@ outline aspect                        6.58:1 against about 7:1, inside the locke
 band starting utilization             21.6% against the specification's 46%             R50
 reduced revision                      its band of 19.0 um is crowded at the centre on   R53, R56,
                                       the present outline; four attempts, the last      R57 to R67,
-                                      with the base's placement pressed in height,      R70 to R92
+                                      with the base's placement pressed in height,      R70 to R93
                                       reached a trial layout without router faults
                                       that misses setup by 210 ps at sign-off with
                                       46 slew limits broken, and it is not signed off

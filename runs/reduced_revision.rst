@@ -247,6 +247,8 @@ R91    finish of R84, pin comparison, equivalence    -173.2, +4.3      GDS; see 
        and ``signoff run --only``
 R92    R73's tree, the 936 nets of the 300 worst     -262.7, -69.1     second global route slower;
        paths held to M4 to M7, routed again                            stopped
+R93    the sign-off command's whole run on R91's     -209.8, +9.0      26 checks pass; see below
+       layout
 =====  ============================================  ================  ==================================
 
 Slacks are those of the first global route, before its repair, unless the
@@ -308,6 +310,21 @@ this layout.
    R91         fail setup/func/TT: -0.019971 ns (at least 0), desc_data[223] to u_desc_queue.pin_data[223]$_DFF_P_/D; 1 of 13888 endpoints miss, by 0.01997 ns in all
    R91 figures: period_ns=0.952 setup_slack_ns=-0.20981 hold_slack_ns=0.00898
 
+R93 then ran the sign-off command's whole run of the reduced variant on
+that layout (``-j 4``, 82 minutes). 26 checks passed, ``drc``, ``lvs``,
+``ir``, ``gatesim``, ``equiv``, ``frozen``, ``goals`` and ``routing``
+among them. It failed ``slack`` and ``electrical`` as in R91, ``levels``
+because no bank run of its own stood in that build (as in R69), and
+``record`` because it was not run with ``--record``:
+
+.. code-block:: none
+
+   R93 PASS  drc          3 of 3 items passed, 4911 s
+   R93 PASS  ir           2 of 2 items passed, 1863 s
+   R93 FAIL  levels       0 of 1 items passed, 0 s
+   R93         fail pfe_bank: no run of its own has judged this GDS; see 'signoff help levels'
+   R93 SIGNOFF FAIL pfe_top-reduced (not signed off): 26 passed; failed: slack, electrical, levels, record; not applicable: lock, antenna, rebuilt, faults
+
 Sign-off reads the setup of this layout 37 ps worse than the flow
 (-209.8 ps against -173.2 ps), at an input of the north edge; the cause
 of that difference was not traced.
@@ -351,7 +368,9 @@ faults at -127.7 ps setup and -33.3 ps hold (R82), and after an ECO stage
 without limit repair -173.2 ps and +4.3 ps with 46 slew limits broken at
 SS (R84 and R91; sign-off's setup -209.8 ps). The pin comparison, the
 equivalence with the base and the sign-off command's ``frozen`` check
-pass on that trial layout (R91). The cause is the band's centre: the
+pass on that trial layout (R91), and the sign-off command's whole run on
+it failed only ``slack`` and ``electrical`` of the layout's own checks
+(R93). The cause is the band's centre: the
 base's top logic in a band of 19.0 um meets crowded tracks there, so its
 lanes to the end banks and the arbiter's credit loop come out slower than
 in the base, and the repairs that would win the time back, and the limit

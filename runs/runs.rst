@@ -30,7 +30,7 @@ rebuilt both levels from the kept history and came to the figures of runs
 R26 and R50 (run record "Release runs"). Runs R57 to R67 were made on
 copies of commit 61fc795 with the changes that the run record "Reduced
 revision" lists, at 4 threads (the trial detailed route of R64 at 8),
-outside ``make``. Runs R70 to R87 and R89 to R92 were made in the same way on a copy of
+outside ``make``. Runs R70 to R87 and R89 to R93 were made in the same way on a copy of
 commit 299675e with the base and the reduced floorplan of run R68 (trial
 routes and ECO stages at 8 threads); the run record "Reduced revision"
 lists their changes.
@@ -1143,6 +1143,17 @@ lists their changes.
      - --
      - --
      - --
+     - "Reduced revision"
+   * - R93
+     - sign-off command's whole run on R91's layout
+     - top
+     - sign-off, reduced
+     - -209.8
+     - -21.5
+     - +9.0
+     - --
+     - 0
+     - 26 checks passed; slack, electrical, levels and record failed
      - "Reduced revision"
 
 2. Studies
