@@ -25,12 +25,55 @@ puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_before $hold_bef
 # Repair
 # ------------------------------------------------------------------------------
 
+# The database, the router's and the antenna faults, and the extracted wires
+# of a repaired layout.
+proc close_eco_round {} {
+  global build_dir platform
+  write_stage eco
+  set violations 0
+  set file [open $build_dir/eco_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $file
+  puts "router violations: $violations"
+  puts "antenna violations: [check_antennas -report_file $build_dir/eco_antennas.rpt]"
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  read_spef $build_dir/eco.spef
+}
+
+# The reduced top's band has too few free tracks for rounds whose changes are
+# all routed at once: the rounds below left 26,609 to 50,137 router faults
+# there (runs R83, R89, R90). Its repair is the router's own, called by the
+# tool layer's hook of the stage: each round repairs on extracted wires,
+# routes and extracts again, and is taken back if it leaves faults or gains
+# too little (run R95). The hook sets eco_repaired and writes eco_drc.rpt.
+# Port budgets count from the mean clock arrival, which the constraints find
+# when they are read: read before the extracted wires, they set the reduced
+# top's input paths 40 ps later than sign-off (run R101), so the reduced top
+# reads them again on those wires before its repair.
+set eco_repaired 0
+if {[info exists revision] && $revision eq "reduced"} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/route.spef
+  puts [format "constraints on extracted wires: setup %.1f ps, hold %.1f ps" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  run_hooks reduced_eco
+}
+
 # A routed database that meets both margins and every slew and load limit,
 # with a buffer at every input, passes through unchanged.
 set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set bare_inputs  [llength [bare_input_nets]]
 puts "routed limit faults: $limit_faults, inputs without a buffer: $bare_inputs"
-if {$setup_before >= 0 && $hold_before >= 0 && $limit_faults == 0 && $bare_inputs == 0} {
+if {$eco_repaired} {
+  puts "eco: repaired by the router"
+  close_eco_round
+} elseif {$setup_before >= 0 && $hold_before >= 0 && $limit_faults == 0 && $bare_inputs == 0} {
   puts "eco: nothing to repair"
   write_stage eco
   file copy -force $build_dir/route.spef $build_dir/eco.spef
@@ -165,23 +208,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $limit_faults == 0 && $bare_input
       -top_routing_layer    $top_layer \
       -verbose 1
 
-    write_stage eco
-
-    # router and antenna faults
-    set violations 0
-    set file [open $build_dir/eco_drc.rpt]
-    foreach line [split [read $file] \n] {
-      if {[string match "violation type:*" $line]} {
-        incr violations
-      }
-    }
-    close $file
-    puts "router violations: $violations"
-    puts "antenna violations: [check_antennas -report_file $build_dir/eco_antennas.rpt]"
-
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build_dir/eco.spef
-    read_spef $build_dir/eco.spef
+    close_eco_round
     puts [format "eco: round %d ends at setup %.1f ps, hold %.1f ps" \
       $round [sta::worst_slack -max] [sta::worst_slack -min]]
     if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {

@@ -282,9 +282,9 @@ $(eval $(call reduced_stage,scan_swap,scan_swap,floorplan,$$(scan_swap_inputs_pf
 $(eval $(call reduced_stage,pdn,pdn,scan_swap,$$(pdn_inputs_pfe_top),REDUCED_ENV))
 $(eval $(call reduced_stage,reduced_place,place,pdn,$$(reduced_place_inputs_reduced) $$(call STAGE_HOOK,pfe_top,place),REDUCED_ENV))
 $(eval $(call reduced_stage,cts,cts,place,$$(cts_inputs_pfe_top),REDUCED_ROUTE_ENV))
-$(eval $(call reduced_stage,global_route,global_route,cts,$$(global_route_inputs_pfe_top),REDUCED_ROUTE_ENV))
+$(eval $(call reduced_stage,global_route,global_route,cts,$$(global_route_inputs_pfe_top) $$(call STAGE_HOOK,pfe_top,reduced_global_route),REDUCED_ROUTE_ENV))
 $(eval $(call reduced_stage,route,route,global_route,$$(route_inputs_pfe_top),REDUCED_ROUTE_ENV))
-$(eval $(call reduced_stage,eco,eco,route,$$(eco_inputs_pfe_top),REDUCED_ROUTE_ENV))
+$(eval $(call reduced_stage,eco,eco,route,$$(eco_inputs_pfe_top) $$(call STAGE_HOOK,pfe_top,reduced_eco),REDUCED_ROUTE_ENV))
 $(eval $(call reduced_stage,finish,final,eco,$$(finish_inputs_pfe_top),REDUCED_ROUTE_ENV))
 
 $(REDUCED)/final.def $(REDUCED)/final.v $(REDUCED)/final.gds $(REDUCED)/final.spef: $(REDUCED)/final.odb

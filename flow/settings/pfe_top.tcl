@@ -235,6 +235,25 @@ set route_iterations     64
 # to u_bank0 read -116 ps at global route and -7 ps routed (run R37).
 set route_slack_floor -120
 
+# The reduced top is judged at global route with the nets of its late paths
+# held short (flow/global_route.tcl), and is not repaired there, so its floor
+# stands lower. The held routes of runs R101 and R108 read -233.7 ps, routed
+# in detail at -91.4 and -90.9 ps, and the router's repair in the ECO stage
+# came from there to -23.4 and -16.1 ps (R105, R108). The floor keeps out a
+# global route that misses by more than those.
+if {$revision eq "reduced"} {
+  set route_slack_floor -250
+}
+
+# Nets of the reduced top's late paths: the worst paths of up to this many
+# ends that miss setup after the first global route, and the greatest length
+# of each of their nets, as a factor of the half perimeter of its pins plus
+# a length in um. A factor of 1.25 and 8 um gave -23.4 ps after the ECO
+# stage (R105), 1.1 and 5 um -16.1 ps (R108).
+set held_path_count   5000
+set held_net_factor    1.1
+set held_net_extra     5
+
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
