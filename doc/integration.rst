@@ -47,9 +47,10 @@ and its files are never mixed with those of the other revision.
 
 The hand-off runs no layout stage. Each level must be routed to GDS first
 (``make final-bank final-top``), and the target of a level whose routed
-files are missing fails with their names. The reduced top's flow stops
-before detailed routing (section 12), so ``make handoff`` stops at it, and
-``make handoff-pfe_bank handoff-pfe_top`` gives the other two folders.
+files are missing fails with their names. From commit ba9f4fd the reduced
+top's flow routes it to GDS (run R109), but it is not signed off (section
+12), and ``make handoff`` has not been run on that layout.
+``make handoff-pfe_bank handoff-pfe_top`` gives the two signed-off folders.
 
 2.2 Files
 ---------
@@ -302,10 +303,10 @@ The strip comes out of the band of top logic above the banks. The reduced
 revision's timing models, abstract, netlist, SPEF and SDC are its own, and
 its ports keep the budgets of section 4. ``make check-pins`` compares the
 pins of the two routed revisions, and found 624 pins unmoved on the
-earlier outline (run record "Reduced revision"). On the present outline the
-flow does not route the reduced top; on a trial layout routed outside the
-flow (run R91) the comparison passed on the same 624 pins, with a strip of
-5.552 um (4.00%).
+earlier outline (run record "Reduced revision"). On the present outline it
+passed on the same 624 pins, with a strip of 5.552 um (4.00%), on the
+reduced top that ``make final-top-reduced`` of commit ba9f4fd routed (run
+R109), whose sign-off run misses setup by 15.6 ps and 7 slew limits (R110).
 
 11. Register-file timing and layout
 ===================================

@@ -358,26 +358,170 @@ floor of -120 ps:
    R88 worst slack max -208.37
    R88 Error: route.tcl, 28 route: setup misses by 221.8 ps at global route, past the floor of -120 ps
 
-6. Open
+6. Fifth attempt: late nets held short and the router's own repair
+==================================================================
+
+The fourth attempt left two questions open: why the pressed band's paths
+read slower than the base's, and why the held nets of R70 to R72 and R92
+did not help. Both were traced on the routed layout of R82 against the
+base's routed layout of R68, before its ECO stage, with the timer's paths
+and the routed wires of the DEFs (scripts outside the repository, run at 4
+threads):
+
+* The credit loop's worst path, ``u_arbiter.low_q[20][3]`` to
+  ``u_arbiter.credit_two[0][14]``, has 24 stages in both revisions. Its
+  drivers stand 257 um from their loads in all (242 um in the base), but
+  its nets ran 753 um of wire against 353 um, 80% of it on M6 and M7 (M7
+  alone 49%) against 52% (8%). Its cells took 985 ps against 860 ps, since
+  the longer wires load them.
+* Those nets leave the band: a net of the band's lowest rows whose pins
+  stand 30 um apart on one row ran 83 um of M7 and 36 um of M6, down over
+  ``u_bank3`` and back. Over x 440 to 580 um the band's M2, M4 and M6 carry
+  10 to 16 wires per um of height in both revisions, near their tracks,
+  while M7 carries 5 to 6 per um in the reduced band against 2 to 3 in the
+  base, and 8 to 11 per um over the banks' top 10 um against 4 to 6. Where
+  the band's tracks are full, the router takes nets of the worst paths
+  round over the banks, and their delay grows with the detour.
+* Held to M6 and M7 (R70 to R72, R74, R77, R80) or to M4 to M7 (R92), nets
+  can still take that way round: the layers were never the cause, the
+  length was.
+
+Two changes follow from that, and a third from the correlation with
+sign-off:
+
+* Late nets held short. After the first global route, each net of the
+  worst path of every end that misses setup gets a greatest length of 1.25
+  times the half perimeter of its pins plus 8 um (``set_net_routing
+  -max_length``, in the tool layer's hook of the stage), and the die is
+  routed again. Nets with a greatest length go first and give way last.
+* The router's own routed repair in the ECO stage (``repair_routed_timing``,
+  in the tool layer's hook): each round repairs setup, hold and the limits
+  on extracted wires, routes and extracts again, and is taken back when it
+  leaves router, antenna or connection faults or gains too little, so that
+  the full band never has to take a whole repair at once (R83, R89 and R90
+  left 26,609 to 50,137 faults). The global route is not repaired, since
+  the routed repair did best from an unrepaired route.
+* Port budgets on extracted wires. The sign-off constraints set the ports'
+  budgets from the mean clock arrival when they are read, and every stage
+  reads them before its wires: on R101's layout the flow read the input
+  ``credit_valid[1]`` at -6.8 ps and sign-off at -40.3 ps; read again after
+  the SPEF, the flow's own timer gave -47.2 ps. The reduced ECO stage reads
+  the constraints again on the extracted wires before its repair. The base
+  keeps its flow: its sign-off runs pass, 5.6 ps below the flow's setup.
+
+The runs below were made outside ``make`` at 4 threads, with the change
+that each row names: R95 to R100 on the copy of commit 299675e of R70 to
+R93, from R82's tree and routes; R101 to R108 on a clone of commit 18ed2f4
+holding the scripts of commit ba9f4fd in their trial state, with the bank
+and base of run R94, whose reduced tree is that of R73 and R88. R101 ran
+the reduced stages by ``make`` at 8 threads with the floor of detailed
+routing lowered.
+
+=====  ============================================  ==========================  ==============================
+Run    Change                                        Routed, ECO (setup, hold)   Result
+=====  ============================================  ==========================  ==============================
+R95    the router's routed repair on R82             -127.7, -33.3 to            0 router and antenna faults;
+                                                     -60.7, +3.1                 40 slew pins in the flow
+R96    R95, then the launchers of 110 misses one     -68.4, +2.0                 slower: the next launchers of
+       clock buffer earlier, and the repair again                                the credit loop came late
+R97    R95 at the tool's high effort                 -60.7, +3.1                 as R95
+R98    the routed repair on R86 (repaired global     -141.2 to -140.6            stalled; stopped
+       route)
+R99    1,807 nets of R82's failing routed paths      -104.9, -50.2               global route -189.9 ps
+       held to 1.25 times their span plus 8 um,
+       no repair, trial route
+R100   the routed repair on R99                      -34.5, -25.0                hold left short
+R101   the flow's tree; 3,270 nets of the paths      -91.4, -28.7 to             0 faults; pins and equivalence
+       that miss setup at the first global route     -18.1, +4.4                 pass; sign-off -40.3 ps at the
+       held as R99, no repair, the routed repair                                 input credit_valid[1]
+R102   R101 with ten paths an end (2,731 nets)       -98.1 to -44.2
+R103   R101 with ends within +50 ps (5,447 nets)     -101.1 to -38.7             held route -261.9 ps
+R104   the routed repair again on R101's ECO         -18.1                       no gain; stopped
+R105   R101's route; constraints read again on       -91.4 to -23.4, +7.3        sign-off -17.6 ps, +7.9 ps;
+       the extracted wires before the repair                                     7 slew pins
+R106   R105 with the constraints read again at       -101.8 to -45.6, +10.0      slower
+       global route as well (3,339 nets)
+R107   R105 and the credit loop's paths within       -92.5 to -48.0, +10.0       slower
+       +60 ps held as well (244 nets more)
+R108   R105 with 1.1 times the span plus 5 um        -90.9 to -16.1, +10.3       sign-off -15.6 ps, +8.6 ps;
+                                                                                 7 slew pins
+=====  ============================================  ==========================  ==============================
+
+What the runs showed:
+
+* The router's routed repair is what the full band needed: from R82's route
+  it halved the miss in one stage without a router fault, where the flow's
+  rounds had left up to 50,137 (R95). It takes back the rounds whose routes
+  fail, so it works in the few tracks that the band has. Higher effort
+  changed nothing (R97), a second call gained nothing (R104), and from a
+  route repaired at global route it stalled (R98).
+* Held short, the late nets route straighter: the credit loop's worst path
+  ran 490 um of wire after the repair of R101, against 753 um in R82, and
+  the routed miss fell from -127.7 ps to -91.4 ps. Holding more nets (R102,
+  R103, R107) made it slower again, since held nets go first and the
+  others then go round; a tighter length (R108) gained 7 ps.
+* The ports' budgets explain the correlation of R91 as well: read before
+  the wires, the flow placed the mean clock arrival about 40 ps early at
+  the inputs. Read again on the extracted wires (R105), the flow's last
+  slack came within 6 ps of sign-off's, on the safe side.
+* The 7 slew pins of R105 and R108 lie on four nets that the held nets push
+  round: ``_14140_`` runs 136 um for 36 um between its pins, ``_13403_``
+  128 um for 43 um, ``net1892`` 202 um for 96 um and ``net1133`` 148 um for
+  92 um. The routed repair's rounds for them were taken back, since their
+  new buffers did not route. Holding the nets over their slew limit as
+  well was not tried.
+* The last misses at sign-off are the lookup lanes to ``u_bank0`` and the
+  credit loop (R105: -17.6 ps at ``u_walker.lk_line[73]`` to
+  ``u_bank0/lk_line[73]``; R108: -15.6 ps at ``lk_line[38]``), 23 to 27
+  ends by 0.15 to 0.17 ns in all. The credit loop misses at both ends of
+  its registers (from the credit registers by -14 ps, into them by -23 ps,
+  R105), so useful skew cannot close it.
+
+The three changes went into the flow in commits d2696a9 (tool layer) and
+ba9f4fd. Run R109, ``make final-top-reduced`` of ba9f4fd at 8 threads in a
+fresh clone holding the bank and base of run R94 (whose stages it ran again
+to the same files), started at 37.9%, held 3,270 nets, passed the gate of
+detailed routing at -233.7 ps (floor -250 ps), routed without a router or
+antenna fault at -90.9 ps and -28.8 ps, and left the ECO stage at -16.1 ps
+and +10.3 ps with 0 faults and 17 pins past a limit, as R108. The pin
+comparison passed on 624 pins (374 north, 166 south, 41 east, 43 west) and
+the equivalence with the base's routed netlist passed (exit 0 in 1 s). The
+checks ``flat-timing-reduced`` and ``port-clocks-reduced`` were not run on
+it. R110, ``make signoff-pfe_top-reduced`` in that build, beside the bank's
+own passed run of R94, passed 27 checks, ``levels``, ``drc``, ``lvs``,
+``ir``, ``gatesim``, ``equiv``, ``frozen`` and ``routing`` among them, and
+failed ``slack`` and ``electrical``:
+
+.. code-block:: none
+
+   R110 FAIL  slack        35 of 36 items passed, 505 s
+   R110         fail setup/func/SS: -0.015623 ns (at least 0), u_walker.lk_line[38]$_DFF_P_/QN to u_bank0/lk_line[38]; 23 of 13888 endpoints miss, by 0.1719 ns in all
+   R110 FAIL  electrical   11 of 13 items passed, 503 s
+   R110         fail slew/func/SS: 7 pins over; worst _54872_/C 0.358 ns (at most 0.32), _39899_/B 0.3577 ns (at most 0.32)
+   R110 PASS  drc          3 of 3 items passed, 3611 s
+   R110 PASS  levels       1 of 1 items passed, 0 s
+   R110 SIGNOFF FAIL pfe_top-reduced (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, antenna, rebuilt, faults, record
+
+.. image:: ../doc/pictures/pfe_top_reduced_r109_final.png
+   :width: 100%
+   :alt: reduced top of run R109, routed and filled
+
+The picture shows the reduced top of R109 after its finish stage, drawn by
+``flow/picture.tcl`` from its final DEF.
+
+7. Open
 =======
 
 The reduced revision is not signed off. Its best figures are those of the
-band pressed in height: a global route without a gcell edge short of
-tracks at -208.4 ps (R85, and R88 in ``make``), a detailed route without
-faults at -127.7 ps setup and -33.3 ps hold (R82), and after an ECO stage
-without limit repair -173.2 ps and +4.3 ps with 46 slew limits broken at
-SS (R84 and R91; sign-off's setup -209.8 ps). The pin comparison, the
-equivalence with the base and the sign-off command's ``frozen`` check
-pass on that trial layout (R91), and the sign-off command's whole run on
-it failed only ``slack`` and ``electrical`` of the layout's own checks
-(R93). The cause is the band's centre: the
-base's top logic in a band of 19.0 um meets crowded tracks there, so its
-lanes to the end banks and the arbiter's credit loop come out slower than
-in the base, and the repairs that would win the time back, and the limit
-repair, need room and tracks that the full band does not have: their
-reroutes left 26,609 to 50,137 router faults (R83, R89, R90). The locked
-limits hold the top's signals to M7, and the locked area holds the base's
-height, so neither more layers nor a taller band is open. The build's
-reduced flow is that of R88: it routes globally without overflow and
-stops at the gate of detailed routing, since setup misses by more than its
-floor.
+flow of commit ba9f4fd (R109, R110): routed without faults, it keeps its
+pins, proves equal to the base and passes 27 of the sign-off command's
+checks, but misses setup by 15.6 ps at SS on 23 ends (the lookup lanes to
+``u_bank0`` and the credit loop) and breaks the slew limit at 7 pins of four
+nets that the held nets push round. The cause is the band's centre: the
+base's top logic in a band of 19.0 um meets full tracks there, so nets go
+round over the banks; holding the late nets short and the router's routed
+repair won back 194 ps of the 210 ps (R91 against R110). Holding the nets
+over their slew limit as well, and the two own timing checks of the
+reduced top, were not run. The locked limits hold the top's signals to M7
+and the locked area holds the base's height, so neither more layers nor a
+taller band is open.

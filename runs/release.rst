@@ -23,6 +23,7 @@ R68    bc0eec0  ``make signoff``, whole
 R69    bc0eec0  ``make signoff-pfe_top`` alone, on a copy of R68's routed
                 bank and base top, run beside R68 to give the top's
                 verdict sooner
+R94    18ed2f4  ``make signoff``, whole
 =====  =======  =========================================================
 
 2. Run R56
@@ -123,3 +124,23 @@ The top's IR drop is 1.54% on VDD at ``u_bank0`` and 1.60% on VSS at
 sum stays under 3%. ``runs/signoff.csv`` holds what the runs of R68 wrote.
 Release 1.0 is tagged on the commit that records R68; the commits after
 bc0eec0 change only documents and records.
+
+4. Run R94
+==========
+
+R94 is ``make signoff`` of commit 18ed2f4, after the tag, from a fresh
+clone at 8 threads, from 06:01 to 10:05 (4 h 4 min). The bank and the base
+top came out with the routed files of R68, and both whole sign-off runs
+gave SIGNOFF PASS with R68's figures (bank +18.3 ps setup, +10.4 ps hold;
+top +15.8 ps, +8.3 ps, 126,690 um2). The reduced top of that commit stopped
+at the gate of detailed routing as in R88, so its sign-off run and its own
+checks failed; every other own check passed.
+
+.. code-block:: none
+
+   R94 SIGNOFF PASS pfe_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   R94 SIGNOFF PASS pfe_top-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   R94 signoff: failed: final-top-reduced signoff-pfe_top-reduced check-pins equiv-reduced flat-timing-reduced port-clocks-reduced
+
+The reduced flow of the next commits was run in R109 and R110 (run record
+"Reduced revision"), not in a whole ``make signoff``.

@@ -33,7 +33,8 @@ revision" lists, at 4 threads (the trial detailed route of R64 at 8),
 outside ``make``. Runs R70 to R87 and R89 to R93 were made in the same way on a copy of
 commit 299675e with the base and the reduced floorplan of run R68 (trial
 routes and ECO stages at 8 threads); the run record "Reduced revision"
-lists their changes.
+lists their changes. Runs R95 to R108 are listed there as well, and R94
+in "Release runs".
 
 .. list-table::
    :header-rows: 1
@@ -1154,6 +1155,193 @@ lists their changes.
      - --
      - 0
      - 26 checks passed; slack, electrical, levels and record failed
+     - "Reduced revision"
+   * - R94
+     - 18ed2f4, ``make signoff``
+     - both
+     - sign-off
+     - +18.3, +15.8
+     - --
+     - +10.4, +8.3
+     - 0
+     - 0
+     - bank and base top SIGNOFF PASS; reduced stopped at the gate
+     - "Release runs"
+   * - R95
+     - 299675e copy, router's routed repair on R82
+     - top
+     - reduced
+     - -60.7 after ECO
+     - --
+     - +3.1
+     - --
+     - 0
+     - 40 slew pins
+     - "Reduced revision"
+   * - R96
+     - as R95, launchers one buffer earlier
+     - top
+     - reduced
+     - -68.4 after ECO
+     - --
+     - +2.0
+     - --
+     - 0
+     - slower
+     - "Reduced revision"
+   * - R97
+     - as R95 at high effort
+     - top
+     - reduced
+     - -60.7 after ECO
+     - --
+     - +3.1
+     - --
+     - 0
+     - as R95
+     - "Reduced revision"
+   * - R98
+     - routed repair on R86
+     - top
+     - reduced
+     - -140.6
+     - --
+     - --
+     - --
+     - --
+     - stalled, stopped
+     - "Reduced revision"
+   * - R99
+     - R82's late nets held short, trial route
+     - top
+     - reduced
+     - -104.9 routed
+     - --
+     - -50.2
+     - 0
+     - 0
+     - global route -189.9
+     - "Reduced revision"
+   * - R100
+     - routed repair on R99
+     - top
+     - reduced
+     - -34.5 after ECO
+     - --
+     - -25.0
+     - --
+     - 0
+     - --
+     - "Reduced revision"
+   * - R101
+     - ba9f4fd trial state, late nets held, routed repair
+     - top
+     - reduced
+     - -18.1 after ECO
+     - -2.2
+     - +4.4
+     - 0
+     - 0
+     - sign-off -40.3
+     - "Reduced revision"
+   * - R102
+     - R101, ten paths an end
+     - top
+     - reduced
+     - -44.2 after ECO
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - "Reduced revision"
+   * - R103
+     - R101, ends within +50 ps
+     - top
+     - reduced
+     - -38.7 after ECO
+     - --
+     - +2.6
+     - 0
+     - 0
+     - --
+     - "Reduced revision"
+   * - R104
+     - routed repair again on R101
+     - top
+     - reduced
+     - -18.1
+     - --
+     - --
+     - --
+     - --
+     - no gain, stopped
+     - "Reduced revision"
+   * - R105
+     - R101, constraints on extracted wires
+     - top
+     - reduced
+     - -23.4 after ECO
+     - --
+     - +7.3
+     - 0
+     - 0
+     - sign-off -17.6, 7 slew pins
+     - "Reduced revision"
+   * - R106
+     - R105, constraints again at global route
+     - top
+     - reduced
+     - -45.6 after ECO
+     - --
+     - +10.0
+     - 0
+     - 0
+     - --
+     - "Reduced revision"
+   * - R107
+     - R105, credit loop held as well
+     - top
+     - reduced
+     - -48.0 after ECO
+     - --
+     - +10.0
+     - 0
+     - 0
+     - --
+     - "Reduced revision"
+   * - R108
+     - R105, 1.1 times the span plus 5 um
+     - top
+     - reduced
+     - -16.1 after ECO
+     - --
+     - +10.3
+     - 0
+     - 0
+     - sign-off -15.6, 7 slew pins
+     - "Reduced revision"
+   * - R109
+     - ba9f4fd, ``make final-top-reduced``
+     - top
+     - reduced
+     - -16.1 after ECO
+     - -1.2
+     - +10.3
+     - 0
+     - 0
+     - pins and equivalence pass
+     - "Reduced revision"
+   * - R110
+     - ba9f4fd, ``make signoff-pfe_top-reduced``
+     - top
+     - sign-off, reduced
+     - -15.6
+     - -0.17
+     - +8.6
+     - --
+     - 0
+     - 27 passed; slack and electrical failed
      - "Reduced revision"
 
 2. Studies
