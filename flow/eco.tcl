@@ -57,6 +57,7 @@ proc close_eco_round {} {
 # reads them again on those wires before its repair.
 set eco_repaired 0
 if {[info exists revision] && $revision eq "reduced"} {
+  source $flow_dir/settings/pfe_top_reduced_eco.tcl
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   read_spef $build_dir/route.spef
@@ -65,15 +66,186 @@ if {[info exists revision] && $revision eq "reduced"} {
   run_hooks reduced_eco
 }
 
+# The place-and-route tool's extraction and sign-off's disagree on the
+# reduced top: on the layout of run R109 the tool read the lookup paths into
+# u_bank0 up to 23 ps better than sign-off, chiefly through the top's clock
+# trunk, and the arbiter's paths about 13 ps worse, so that the router's
+# repair ended on the wrong paths (sign-off -15.6 ps and 7 slew pins, run
+# R110, against -16.1 ps on other ends in the flow). Its last rounds are
+# therefore judged on the parasitics of sign-off's own extractor
+# (flow/extract.tcl), which give sign-off's slack to 0.1 ps (run R111).
+proc read_signoff_parasitics {} {
+  global build_dir flow_dir
+  set def  $build_dir/eco_extract.def
+  set spef $build_dir/eco_extract.spef
+  file delete -force $spef
+  write_def $def
+  set ::env(EXTRACT_DEF)  $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec {*}$::env(EXTRACT_RUN) $flow_dir/extract.tcl >& $build_dir/eco_extract.log
+  if {![file exists $spef]} {
+    error "sign-off extraction wrote no $spef"
+  }
+  read_spef $spef
+  file delete -force $def
+  puts [format "sign-off extraction: setup %.1f ps, hold %.1f ps, limit faults %d" \
+    [sta::worst_slack -max] [sta::worst_slack -min] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+}
+
+# Drivers of pins over their slew limit, less the margin (%), take the next
+# stronger cell of their kind, up to three steps, while the pin stays over.
+# The kit's names give kind, strength and threshold: BUFx12f_ASAP7_75t_SL.
+proc cell_strength {name} {
+  if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)_(ASAP7_75t_[A-Z]+)$} $name -> kind whole part suffix flavor]} {
+    return ""
+  }
+  set strength [expr {$whole + ($part eq "" ? 0 : "0.[string range $part 1 end]")}]
+  return [list $kind $strength $suffix $flavor]
+}
+
+proc upsize_slew_drivers {margin} {
+  global build_dir dont_use_cells
+  set report $build_dir/eco_trim_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      dict set pins $pin $limit
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "slew report: unread line '$line'"
+    }
+  }
+  set sized 0
+  dict for {pin limit} $pins {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set port [get_ports -quiet -of_objects $net]
+    # An input port's driver is outside: the cell that it drives alone moves
+    # to the port, so that the port's wire shortens (scan_in[51], run R111).
+    if {[llength $driver] == 0 && [llength $port] == 1 && [llength [get_pins -of_objects $net]] == 1} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+      set bterm [[ord::get_db_block] findBTerm [get_name $port]]
+      set box [$bterm getBBox]
+      set core [[ord::get_db_block] getCoreArea]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+      $inst setLocation $x $y
+      lappend ::moved_cells [$inst getName]
+      puts "eco: $pin on the wire of port [get_name $port], [$inst getName] moved to it"
+      continue
+    }
+    if {[llength $driver] != 1} {
+      puts "eco: slew pin $pin has no single driver, left"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    for {set step 0} {$step < 3} {incr step} {
+      set slew [get_property [get_pins $pin] slew_max]
+      if {$slew <= $limit * (1 - $margin / 100.0)} {
+        break
+      }
+      set master [get_property $inst ref_name]
+      set here [cell_strength $master]
+      if {$here eq ""} {
+        break
+      }
+      lassign $here kind strength suffix flavor
+      set best ""
+      foreach cell [get_lib_cells -quiet */${kind}x*_$flavor] {
+        set name [get_name $cell]
+        set other [cell_strength $name]
+        if {$other eq "" || [lindex $other 0] ne $kind || [lindex $other 1] <= $strength} {
+          continue
+        }
+        set barred 0
+        foreach pattern $dont_use_cells {
+          if {[string match $pattern $name]} {
+            set barred 1
+          }
+        }
+        if {$barred} {
+          continue
+        }
+        if {$best eq "" || [lindex $other 1] < [lindex [cell_strength $best] 1]} {
+          set best $name
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      replace_cell $inst $best
+      incr sized
+      puts [format "eco: %s at %.1f ps over %.1f, driver %s from %s to %s" \
+        $pin $slew $limit [get_full_name $inst] $master $best]
+    }
+  }
+  puts "eco: [dict size $pins] pins over their slew limit, $sized drivers sized up"
+}
+
+# The reading of a trim round on sign-off's parasitics: its files are kept,
+# and the best round so far is noted. Returns 1 when the round meets the
+# aim, hold and every limit.
+set trim_rounds_read {}
+proc note_trim_round {round} {
+  global build_dir trim_setup_aim trim_rounds_read best_round best_score
+  set setup  [sta::worst_slack -max]
+  set hold   [sta::worst_slack -min]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  foreach kind {odb def spef} {
+    file copy -force $build_dir/eco.$kind $build_dir/eco_trim$round.$kind
+  }
+  lappend trim_rounds_read [list $round [format %.1f $setup] [format %.1f $hold] $limits]
+  set score [expr {min($setup, $hold) - 1000.0 * $limits}]
+  if {$best_round eq "" || $score > $best_score} {
+    set best_round $round
+    set best_score $score
+  }
+  return [expr {$setup >= $trim_setup_aim && $hold >= 0 && $limits == 0}]
+}
+
+# Ends that still miss the hold margin after the repair get a buffer before
+# the pin, up to a count each, placed at the pin.
+proc buffer_hold_pins {cell count margin} {
+  set added 0
+  for {set pass 0} {$pass < $count} {incr pass} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path_end endpoint]
+      if {[get_property $path_end slack] < $margin && [llength [get_pins -quiet $pin]]} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach name [lsort -unique $pins] {
+      set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name hold_pin -net_name hold_pin \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      incr added
+    }
+  }
+  puts "eco: $added buffers before pins that missed hold"
+}
+
 # A routed database that meets both margins and every slew and load limit,
 # with a buffer at every input, passes through unchanged.
 set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set bare_inputs  [llength [bare_input_nets]]
 puts "routed limit faults: $limit_faults, inputs without a buffer: $bare_inputs"
+set trim 0
 if {$eco_repaired} {
   puts "eco: repaired by the router"
   close_eco_round
-} elseif {$setup_before >= 0 && $hold_before >= 0 && $limit_faults == 0 && $bare_inputs == 0} {
+  set trim [expr {[info exists trim_rounds] && $trim_rounds > 0}]
+}
+if {$eco_repaired && !$trim} {
+} elseif {!$eco_repaired && $setup_before >= 0 && $hold_before >= 0 && $limit_faults == 0 && $bare_inputs == 0} {
   puts "eco: nothing to repair"
   write_stage eco
   file copy -force $build_dir/route.spef $build_dir/eco.spef
@@ -82,9 +254,27 @@ if {$eco_repaired} {
   # round starts only while setup or hold still misses, since the repair of
   # one round moves the worst launchers (run R48: after one round every
   # miss started at one register of the credit table).
+  # After the router's repair, the rounds below repair on sign-off's
+  # parasitics (trim rounds), aiming at their own setup margin, and stop
+  # once that reading meets it, hold and every limit.
   set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+  set round_margin $eco_setup_margin
+  set ::skewed_registers {}
+  if {$trim} {
+    set rounds $trim_rounds
+    set round_margin $trim_setup_margin
+  }
+  set best_round ""
   for {set round 1} {$round <= $rounds} {incr round} {
+    if {$trim} {
+      read_signoff_parasitics
+      if {[note_trim_round [expr {$round - 1}]]} {
+        puts "eco: sign-off extraction meets setup, hold and the limits"
+        break
+      }
+    }
     puts "eco: round $round"
+    set ::moved_cells {}
     # Cells that exist before the repair, with their masters and places, so that
     # the wires of every net whose pins changed or moved can be removed.
     set before {}
@@ -99,9 +289,9 @@ if {$eco_repaired} {
     # it launches a buffer's delay earlier. Nearly all misses of run R40 start
     # at one bid register of the arbiter, whose input had 335 ps to spare.
     set skewed_nets {}
-    if {[info exists skew_min_paths] && [sta::worst_slack -max] < 0} {
+    if {[info exists skew_min_paths] && [sta::worst_slack -max] < ($trim ? $round_margin : 0)} {
       set starts {}
-      foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$trim ? $round_margin : 0}]] {
         set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
         if {$cell ne "" && [get_property $cell is_sequential]} {
           dict incr starts [get_full_name $cell]
@@ -120,6 +310,19 @@ if {$eco_repaired} {
         }] 0]
         if {$count < $skew_min_paths || $room < $skew_input_room || $clock_pin eq ""} {
           continue
+        }
+        # A trim round moves a register's clock once, and only where the
+        # paths that it starts keep hold room for the earlier launch: the
+        # first trial moved one register twice, and its scan successor then
+        # missed hold by 7.7 ps at sign-off's extraction (run R111).
+        if {$trim} {
+          set hold_room [lindex [lsort -real [lmap pin [get_pins -of_objects $cell -filter "direction == output"] {
+            get_property $pin slack_min
+          }]] 0]
+          if {$name in $::skewed_registers || $hold_room eq "" || $hold_room < $skew_hold_room} {
+            continue
+          }
+          lappend ::skewed_registers $name
         }
         set leaf [$clock_pin getNet]
         set buffer ""
@@ -148,12 +351,23 @@ if {$eco_repaired} {
     if {[llength $held_ports]} {
       unset_case_analysis $held_ports
     }
-    repair_design -slew_margin $slew_margin -case_ports
+    # A trim round changes few cells: the band has no tracks for more. With
+    # the repair of every limit in hand, the first trial round rebuffered
+    # 1,329 nets, took 696 hold buffers and left 19,942 router faults (run
+    # R111). It sizes up only the drivers of pins over their slew limit.
+    if {$trim} {
+      upsize_slew_drivers $trim_slew_margin
+    } else {
+      repair_design -slew_margin $slew_margin -case_ports
+    }
     if {[llength $held_ports]} {
       set_case_analysis 0 $held_ports
     }
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup -setup_margin $round_margin
+    repair_timing -hold -hold_margin [expr {$trim ? $trim_hold_margin : $hold_margin}]
+    if {$trim} {
+      buffer_hold_pins $hold_pin_cell $hold_pin_buffers 0
+    }
     buffer_bare_inputs $port_buffer_cell
 
     # Only new and resized cells are legalised. The rest stay locked where
@@ -161,7 +375,7 @@ if {$eco_repaired} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
       set name [$inst getName]
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && $name ni $::moved_cells
           && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -211,9 +425,23 @@ if {$eco_repaired} {
     close_eco_round
     puts [format "eco: round %d ends at setup %.1f ps, hold %.1f ps" \
       $round [sta::worst_slack -max] [sta::worst_slack -min]]
-    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+    if {!$trim && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
       break
     }
+  }
+  if {$trim} {
+    if {$round > $rounds} {
+      read_signoff_parasitics
+      note_trim_round $rounds
+    }
+    # The round with the best reading on sign-off's parasitics stands.
+    if {$best_round ne [lindex $trim_rounds_read end 0]} {
+      foreach kind {odb def spef} {
+        file copy -force $build_dir/eco_trim$best_round.$kind $build_dir/eco.$kind
+      }
+      puts "eco: keeps round $best_round, the best on sign-off's parasitics; the reports below are of the last round"
+    }
+    puts "eco: trim rounds on sign-off's parasitics (round setup hold limits): $trim_rounds_read"
   }
 }
 

@@ -245,7 +245,8 @@ BASE_NETLIST      := $(BUILD)/pfe_top/final.v
 BASE_DEF          := $(BUILD)/pfe_top/final.def
 REDUCED_ENV        = $(call STAGE_ENV,pfe_top) BUILD_DIR=$(REDUCED) REVISION=reduced \
                      NETLIST=$(BASE_NETLIST) BASE_FLOORPLAN=$(BASE_DEF) BASE_DEF=$(BASE_DEF)
-REDUCED_ROUTE_ENV  = $(call ROUTE_ENV,pfe_top) BUILD_DIR=$(REDUCED) REVISION=reduced
+REDUCED_ROUTE_ENV  = $(call ROUTE_ENV,pfe_top) BUILD_DIR=$(REDUCED) REVISION=reduced \
+                     EXTRACT_RUN="$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)"
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -284,7 +285,7 @@ $(eval $(call reduced_stage,reduced_place,place,pdn,$$(reduced_place_inputs_redu
 $(eval $(call reduced_stage,cts,cts,place,$$(cts_inputs_pfe_top),REDUCED_ROUTE_ENV))
 $(eval $(call reduced_stage,global_route,global_route,cts,$$(global_route_inputs_pfe_top) $$(call STAGE_HOOK,pfe_top,reduced_global_route),REDUCED_ROUTE_ENV))
 $(eval $(call reduced_stage,route,route,global_route,$$(route_inputs_pfe_top),REDUCED_ROUTE_ENV))
-$(eval $(call reduced_stage,eco,eco,route,$$(eco_inputs_pfe_top) $$(call STAGE_HOOK,pfe_top,reduced_eco),REDUCED_ROUTE_ENV))
+$(eval $(call reduced_stage,eco,eco,route,$$(eco_inputs_pfe_top) flow/extract.tcl flow/settings/pfe_top_reduced_eco.tcl $$(call STAGE_HOOK,pfe_top,reduced_eco),REDUCED_ROUTE_ENV))
 $(eval $(call reduced_stage,finish,final,eco,$$(finish_inputs_pfe_top),REDUCED_ROUTE_ENV))
 
 $(REDUCED)/final.def $(REDUCED)/final.v $(REDUCED)/final.gds $(REDUCED)/final.spef: $(REDUCED)/final.odb
