@@ -2,13 +2,21 @@
 # eco.tcl  Timing repair on the routed database
 # ------------------------------------------------------------------------------
 
+# The ECO stage reads the routed stage and writes eco. The reduced top's
+# trim stage (flow/trim.tcl) runs this script on the ECO stage's database
+# with trim_stage set, and writes trim.
 source [file join [file dirname [info script]] common.tcl]
 
+set trim [info exists ::trim_stage]
+set stage_in  [expr {$trim ? "eco" : "route"}]
+set stage_out [expr {$trim ? "trim" : "eco"}]
 set ::clock_tree_built 1
-read_stage route
+read_stage $stage_in
 set_propagated_clock [all_clocks]
-read_spef $build_dir/route.spef
-run_hooks eco
+read_spef $build_dir/$stage_in.spef
+if {!$trim} {
+  run_hooks eco
+}
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -28,10 +36,10 @@ puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_before $hold_bef
 # The database, the router's and the antenna faults, and the extracted wires
 # of a repaired layout.
 proc close_eco_round {} {
-  global build_dir platform
-  write_stage eco
+  global build_dir platform stage_out
+  write_stage $stage_out
   set violations 0
-  set file [open $build_dir/eco_drc.rpt]
+  set file [open $build_dir/${stage_out}_drc.rpt]
   foreach line [split [read $file] \n] {
     if {[string match "violation type:*" $line]} {
       incr violations
@@ -39,10 +47,10 @@ proc close_eco_round {} {
   }
   close $file
   puts "router violations: $violations"
-  puts "antenna violations: [check_antennas -report_file $build_dir/eco_antennas.rpt]"
+  puts "antenna violations: [check_antennas -report_file $build_dir/${stage_out}_antennas.rpt]"
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/eco.spef
-  read_spef $build_dir/eco.spef
+  write_spef $build_dir/$stage_out.spef
+  read_spef $build_dir/$stage_out.spef
 }
 
 # The reduced top's band has too few free tracks for rounds whose changes are
@@ -57,13 +65,16 @@ proc close_eco_round {} {
 # reads them again on those wires before its repair.
 set eco_repaired 0
 if {[info exists revision] && $revision eq "reduced"} {
-  source $flow_dir/settings/pfe_top_reduced_eco.tcl
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
-  read_spef $build_dir/route.spef
+  read_spef $build_dir/$stage_in.spef
   puts [format "constraints on extracted wires: setup %.1f ps, hold %.1f ps" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
-  run_hooks reduced_eco
+  if {$trim} {
+    source $flow_dir/settings/pfe_top_reduced_trim.tcl
+  } else {
+    run_hooks reduced_eco
+  }
 }
 
 # The place-and-route tool's extraction and sign-off's disagree on the
@@ -76,13 +87,13 @@ if {[info exists revision] && $revision eq "reduced"} {
 # (flow/extract.tcl), which give sign-off's slack to 0.1 ps (run R111).
 proc read_signoff_parasitics {} {
   global build_dir flow_dir
-  set def  $build_dir/eco_extract.def
-  set spef $build_dir/eco_extract.spef
+  set def  $build_dir/extract.def
+  set spef $build_dir/extract.spef
   file delete -force $spef
   write_def $def
   set ::env(EXTRACT_DEF)  $def
   set ::env(EXTRACT_SPEF) $spef
-  exec {*}$::env(EXTRACT_RUN) $flow_dir/extract.tcl >& $build_dir/eco_extract.log
+  exec {*}$::env(EXTRACT_RUN) $flow_dir/extract.tcl >& $build_dir/extract.log
   if {![file exists $spef]} {
     error "sign-off extraction wrote no $spef"
   }
@@ -106,7 +117,7 @@ proc cell_strength {name} {
 
 proc upsize_slew_drivers {margin} {
   global build_dir dont_use_cells
-  set report $build_dir/eco_trim_slew.rpt
+  set report $build_dir/trim_slew.rpt
   report_check_types -max_slew -violators > $report
   set file [open $report]
   set lines [split [read $file] \n]
@@ -191,12 +202,13 @@ proc upsize_slew_drivers {margin} {
 # aim, hold and every limit.
 set trim_rounds_read {}
 proc note_trim_round {round} {
-  global build_dir trim_setup_aim trim_rounds_read best_round best_score
+  global build_dir trim_setup_aim trim_rounds_read best_round best_score stage_in stage_out
   set setup  [sta::worst_slack -max]
   set hold   [sta::worst_slack -min]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set from [expr {$round == 0 ? $stage_in : $stage_out}]
   foreach kind {odb def spef} {
-    file copy -force $build_dir/eco.$kind $build_dir/eco_trim$round.$kind
+    file copy -force $build_dir/$from.$kind $build_dir/trim_round$round.$kind
   }
   lappend trim_rounds_read [list $round [format %.1f $setup] [format %.1f $hold] $limits]
   set score [expr {min($setup, $hold) - 1000.0 * $limits}]
@@ -238,14 +250,10 @@ proc buffer_hold_pins {cell count margin} {
 set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set bare_inputs  [llength [bare_input_nets]]
 puts "routed limit faults: $limit_faults, inputs without a buffer: $bare_inputs"
-set trim 0
 if {$eco_repaired} {
   puts "eco: repaired by the router"
   close_eco_round
-  set trim [expr {[info exists trim_rounds] && $trim_rounds > 0}]
-}
-if {$eco_repaired && !$trim} {
-} elseif {!$eco_repaired && $setup_before >= 0 && $hold_before >= 0 && $limit_faults == 0 && $bare_inputs == 0} {
+} elseif {!$trim && $setup_before >= 0 && $hold_before >= 0 && $limit_faults == 0 && $bare_inputs == 0} {
   puts "eco: nothing to repair"
   write_stage eco
   file copy -force $build_dir/route.spef $build_dir/eco.spef
@@ -413,10 +421,10 @@ if {$eco_repaired && !$trim} {
     }
     puts "eco: [dict size $touched] nets to route again"
 
-    global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $build_dir/${stage_out}_congestion.rpt
 
     detailed_route \
-      -output_drc           $build_dir/eco_drc.rpt \
+      -output_drc           $build_dir/${stage_out}_drc.rpt \
       -droute_end_iter      $route_iterations \
       -bottom_routing_layer $bottom_layer \
       -top_routing_layer    $top_layer \
@@ -435,14 +443,14 @@ if {$eco_repaired && !$trim} {
       note_trim_round $rounds
     }
     # The round with the best reading on sign-off's parasitics stands.
+    foreach kind {odb def spef} {
+      file copy -force $build_dir/trim_round$best_round.$kind $build_dir/$stage_out.$kind
+    }
     if {$best_round ne [lindex $trim_rounds_read end 0]} {
-      foreach kind {odb def spef} {
-        file copy -force $build_dir/eco_trim$best_round.$kind $build_dir/eco.$kind
-      }
       puts "eco: keeps round $best_round, the best on sign-off's parasitics; the reports below are of the last round"
     }
     puts "eco: trim rounds on sign-off's parasitics (round setup hold limits): $trim_rounds_read"
   }
 }
 
-report_stage_timing eco
+report_stage_timing $stage_out

@@ -4,8 +4,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# The reduced top's last repair is its trim stage.
 set ::clock_tree_built 1
-read_stage eco
+read_stage [expr {[info exists revision] && $revision eq "reduced" ? "trim" : "eco"}]
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------

@@ -285,8 +285,9 @@ $(eval $(call reduced_stage,reduced_place,place,pdn,$$(reduced_place_inputs_redu
 $(eval $(call reduced_stage,cts,cts,place,$$(cts_inputs_pfe_top),REDUCED_ROUTE_ENV))
 $(eval $(call reduced_stage,global_route,global_route,cts,$$(global_route_inputs_pfe_top) $$(call STAGE_HOOK,pfe_top,reduced_global_route),REDUCED_ROUTE_ENV))
 $(eval $(call reduced_stage,route,route,global_route,$$(route_inputs_pfe_top),REDUCED_ROUTE_ENV))
-$(eval $(call reduced_stage,eco,eco,route,$$(eco_inputs_pfe_top) flow/extract.tcl flow/settings/pfe_top_reduced_eco.tcl $$(call STAGE_HOOK,pfe_top,reduced_eco),REDUCED_ROUTE_ENV))
-$(eval $(call reduced_stage,finish,final,eco,$$(finish_inputs_pfe_top),REDUCED_ROUTE_ENV))
+$(eval $(call reduced_stage,eco,eco,route,$$(eco_inputs_pfe_top) $$(call STAGE_HOOK,pfe_top,reduced_eco),REDUCED_ROUTE_ENV))
+$(eval $(call reduced_stage,trim,trim,eco,$$(eco_inputs_pfe_top) flow/eco.tcl flow/extract.tcl flow/settings/pfe_top_reduced_trim.tcl,REDUCED_ROUTE_ENV))
+$(eval $(call reduced_stage,finish,final,trim,$$(finish_inputs_pfe_top),REDUCED_ROUTE_ENV))
 
 $(REDUCED)/final.def $(REDUCED)/final.v $(REDUCED)/final.gds $(REDUCED)/final.spef: $(REDUCED)/final.odb
 
@@ -318,11 +319,12 @@ check-pins-bad:
 # ------------------------------------------------------------------------------
 
 .PHONY: floorplan-top-reduced place-top-reduced cts-top-reduced global-route-top-reduced
-.PHONY: route-top-reduced eco-top-reduced final-top-reduced
+.PHONY: route-top-reduced eco-top-reduced trim-top-reduced final-top-reduced
 floorplan-top-reduced: $(REDUCED)/floorplan.odb
 place-top-reduced: $(REDUCED)/place.odb
 cts-top-reduced: $(REDUCED)/cts.odb
 global-route-top-reduced: $(REDUCED)/global_route.odb
 route-top-reduced: $(REDUCED)/route.odb
 eco-top-reduced: $(REDUCED)/eco.odb
+trim-top-reduced: $(REDUCED)/trim.odb
 final-top-reduced: $(REDUCED)/final.odb

@@ -1,17 +1,17 @@
 # ------------------------------------------------------------------------------
-# pfe_top_reduced_eco.tcl  Settings of the reduced top's trim rounds
+# pfe_top_reduced_trim.tcl  Settings of the reduced top's trim stage
 # ------------------------------------------------------------------------------
 
-# The reduced top's ECO stage ends with rounds on the parasitics of
-# sign-off's extractor (flow/eco.tcl, run R111). Only the ECO stage reads
-# this file, so that the stages before it keep their databases.
+# The reduced top's trim stage follows its ECO stage with rounds on the
+# parasitics of sign-off's extractor (flow/trim.tcl, run R111). Only that stage
+# reads this file, so that the stages before it keep their databases.
 
 # At most this many rounds, each repairing setup to the margin (ps), hold to
 # its margin (ps) and slew to its margin (% of the limit), until that
 # reading meets the aim (ps), hold and every limit. Rerouting the touched
 # nets moved the worst slack by up to 8 ps from round to round in the
 # trials, so the stage keeps the best round that it has read.
-set trim_rounds          4
+set trim_rounds          8
 set trim_setup_margin    5
 set trim_setup_aim       1
 set trim_hold_margin     2

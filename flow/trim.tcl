@@ -1,0 +1,12 @@
+# ------------------------------------------------------------------------------
+# trim.tcl  Last repair rounds of the reduced top on sign-off's parasitics
+# ------------------------------------------------------------------------------
+
+# The reduced top's ECO stage ends with the router's own repair, judged on
+# the place-and-route tool's extraction. This stage starts from its database
+# and repairs in rounds judged on the parasitics of sign-off's extractor
+# (flow/extract.tcl), with the ECO stage's round of moves and routing
+# (flow/eco.tcl), and keeps the best round. Its database is trim, which the
+# reduced top's finish stage reads.
+set ::trim_stage 1
+source [file join [file dirname [info script]] eco.tcl]
