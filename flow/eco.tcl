@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] common.tcl]
 set trim [info exists ::trim_stage]
 set stage_in  [expr {$trim ? "eco" : "route"}]
 set stage_out [expr {$trim ? "trim" : "eco"}]
+set ::current_files $stage_in
 set ::clock_tree_built 1
 read_stage $stage_in
 set_propagated_clock [all_clocks]
@@ -38,6 +39,7 @@ puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_before $hold_bef
 proc close_eco_round {} {
   global build_dir platform stage_out
   write_stage $stage_out
+  set ::current_files $stage_out
   set violations 0
   set file [open $build_dir/${stage_out}_drc.rpt]
   foreach line [split [read $file] \n] {
@@ -197,6 +199,104 @@ proc upsize_slew_drivers {margin} {
   puts "eco: [dict size $pins] pins over their slew limit, $sized drivers sized up"
 }
 
+# Cells of the kit's threshold flavours share their layout, so a cell on a
+# late path can take a faster flavour on the routed database without a new
+# wire, and sign-off's parasitics stay exact. Before each reading is judged,
+# every cell on the worst path of each end under the aim takes the fastest
+# flavour whose cell has the same outline and pins, unless that breaks hold;
+# R112's best round missed by 0.5 ps on two ends whose paths held a cell of
+# the middle flavour and registers of the slowest.
+proc same_layout {master other} {
+  if {[$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]} {
+    return 0
+  }
+  foreach term [$master getMTerms] {
+    set twin [$other findMTerm [$term getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    set boxes [lsort [lmap pin [$term getMPins] {lmap box [$pin getGeometry] {
+      list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }}]]
+    set twin_boxes [lsort [lmap pin [$twin getMPins] {lmap box [$pin getGeometry] {
+      list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }}]]
+    if {$boxes ne $twin_boxes} {
+      return 0
+    }
+  }
+  return [expr {[llength [$master getMTerms]] == [llength [$other getMTerms]]}]
+}
+
+proc swap_late_flavors {aim} {
+  global threshold_flavors
+  set db [ord::get_db]
+  set hold_floor [expr {min(0.0, [sta::worst_slack -min])}]
+  set swapped 0
+  set kept_back 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set changed 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $aim] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set master_name [get_property $cell ref_name]
+        if {![regexp {_ASAP7_75t_([A-Z]+)$} $master_name -> flavor]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set setup_now [sta::worst_slack -max]
+        # fastest first: the flavours in the order that the settings give,
+        # slowest first
+        foreach other_flavor [lreverse $threshold_flavors] {
+          set other_name [string map [list _ASAP7_75t_$flavor _ASAP7_75t_$other_flavor] $master_name]
+          if {$other_name eq $master_name} {
+            break
+          }
+          set other [$db findMaster $other_name]
+          if {$other eq "NULL" || ![same_layout [$inst getMaster] $other]} {
+            continue
+          }
+          replace_cell $cell $other_name
+          if {[sta::worst_slack -min] < $hold_floor || [sta::worst_slack -max] < $setup_now - 0.05} {
+            replace_cell $cell $master_name
+            incr kept_back
+            continue
+          }
+          incr swapped
+          incr changed
+          break
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  puts [format "eco: %d cells of late paths take a faster flavour (%d kept back for hold), setup %.1f ps, hold %.1f ps" \
+    $swapped $kept_back [sta::worst_slack -max] [sta::worst_slack -min]]
+  return $swapped
+}
+
+# A reading of the present layout on sign-off's parasitics, after the swaps
+# of flavour, whose database is then written. Returns 1 when it meets the
+# aim, hold and every limit.
+proc trim_reading {round} {
+  global build_dir stage_out trim_setup_aim
+  read_signoff_parasitics
+  if {[swap_late_flavors $trim_setup_aim]} {
+    if {$::current_files ne $stage_out} {
+      file copy -force $build_dir/$::current_files.spef $build_dir/$stage_out.spef
+    }
+    write_stage $stage_out
+    set ::current_files $stage_out
+  }
+  return [note_trim_round $round]
+}
+
 # The reading of a trim round on sign-off's parasitics: its files are kept,
 # and the best round so far is noted. Returns 1 when the round meets the
 # aim, hold and every limit.
@@ -206,9 +306,8 @@ proc note_trim_round {round} {
   set setup  [sta::worst_slack -max]
   set hold   [sta::worst_slack -min]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  set from [expr {$round == 0 ? $stage_in : $stage_out}]
   foreach kind {odb def spef} {
-    file copy -force $build_dir/$from.$kind $build_dir/trim_round$round.$kind
+    file copy -force $build_dir/$::current_files.$kind $build_dir/trim_round$round.$kind
   }
   lappend trim_rounds_read [list $round [format %.1f $setup] [format %.1f $hold] $limits]
   set score [expr {min($setup, $hold) - 1000.0 * $limits}]
@@ -275,8 +374,7 @@ if {$eco_repaired} {
   set best_round ""
   for {set round 1} {$round <= $rounds} {incr round} {
     if {$trim} {
-      read_signoff_parasitics
-      if {[note_trim_round [expr {$round - 1}]]} {
+      if {[trim_reading [expr {$round - 1}]]} {
         puts "eco: sign-off extraction meets setup, hold and the limits"
         break
       }
@@ -439,8 +537,7 @@ if {$eco_repaired} {
   }
   if {$trim} {
     if {$round > $rounds} {
-      read_signoff_parasitics
-      note_trim_round $rounds
+      trim_reading $rounds
     }
     # The round with the best reading on sign-off's parasitics stands.
     foreach kind {odb def spef} {
