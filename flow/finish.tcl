@@ -75,7 +75,26 @@ foreach inst [$block getInsts] {
 }
 puts "unconnected supply pins: $unpowered"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+# The reduced top's parasitics come from sign-off's extractor, as in its
+# trim stage: the place-and-route tool's extraction read its final layout
+# 15.3 ps short of setup in the own flat timing check, against +1.2 ps on
+# sign-off's parasitics (run R113). Its constraints are read again on them,
+# since the port budgets follow the clock arrival on the wires.
+if {[info exists revision] && $revision eq "reduced"} {
+  set ::env(EXTRACT_DEF)  $build_dir/final.def
+  set ::env(EXTRACT_SPEF) $build_dir/final.spef
+  file delete -force $build_dir/final.spef
+  exec {*}$::env(EXTRACT_RUN) $flow_dir/extract.tcl >& $build_dir/final_extract.log
+  if {![file exists $build_dir/final.spef]} {
+    error "sign-off extraction wrote no $build_dir/final.spef"
+  }
+  read_spef $build_dir/final.spef
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/final.spef
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/final.spef
+  read_spef $build_dir/final.spef
+}
 report_stage_timing final

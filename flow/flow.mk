@@ -287,7 +287,7 @@ $(eval $(call reduced_stage,global_route,global_route,cts,$$(global_route_inputs
 $(eval $(call reduced_stage,route,route,global_route,$$(route_inputs_pfe_top),REDUCED_ROUTE_ENV))
 $(eval $(call reduced_stage,eco,eco,route,$$(eco_inputs_pfe_top) $$(call STAGE_HOOK,pfe_top,reduced_eco),REDUCED_ROUTE_ENV))
 $(eval $(call reduced_stage,trim,trim,eco,$$(eco_inputs_pfe_top) flow/eco.tcl flow/extract.tcl flow/settings/pfe_top_reduced_trim.tcl,REDUCED_ROUTE_ENV))
-$(eval $(call reduced_stage,finish,final,trim,$$(finish_inputs_pfe_top),REDUCED_ROUTE_ENV))
+$(eval $(call reduced_stage,finish,final,trim,$$(finish_inputs_pfe_top) flow/extract.tcl,REDUCED_ROUTE_ENV))
 
 $(REDUCED)/final.def $(REDUCED)/final.v $(REDUCED)/final.gds $(REDUCED)/final.spef: $(REDUCED)/final.odb
 
