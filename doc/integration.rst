@@ -47,9 +47,12 @@ and its files are never mixed with those of the other revision.
 
 The hand-off runs no layout stage. Each level must be routed to GDS first
 (``make final-bank final-top``), and the target of a level whose routed
-files are missing fails with their names. From commit ba9f4fd the reduced
-top's flow routes it to GDS (run R109), but it is not signed off (section
-12), and ``make handoff`` has not been run on that layout.
+files are missing fails with their names. The reduced top of commit 9464c0e
+routes to GDS (run R113) and passes every sign-off check that judges its
+layout (run R114), but its verdict is not yet SIGNOFF PASS (section 12).
+``make handoff-pfe_top_reduced`` of commit a308496 gathered its nine files
+with their manifest on that layout (run R115); its SPEF comes from the
+extractor that sign-off runs.
 ``make handoff-pfe_bank handoff-pfe_top`` gives the two signed-off folders.
 
 2.2 Files
@@ -305,8 +308,10 @@ its ports keep the budgets of section 4. ``make check-pins`` compares the
 pins of the two routed revisions, and found 624 pins unmoved on the
 earlier outline (run record "Reduced revision"). On the present outline it
 passed on the same 624 pins, with a strip of 5.552 um (4.00%), on the
-reduced top that ``make final-top-reduced`` of commit ba9f4fd routed (run
-R109), whose sign-off run misses setup by 15.6 ps and 7 slew limits (R110).
+reduced top that ``make final-top-reduced`` of commit 9464c0e routed (run
+R113), whose sign-off run meets setup by +1.4 ps at SS and hold by +1.4 ps
+at FF (R114). These margins are thin, so the reduced revision's port
+budgets of section 4 leave no room beyond them.
 
 11. Register-file timing and layout
 ===================================
@@ -329,7 +334,7 @@ checked again with it.
 12. Open items
 ==============
 
-The block is not signed off, because the reduced revision is not. The
+The block is not signed off as a whole by one run. The
 bank's whole sign-off run gives SIGNOFF PASS, and so does the base top's,
 in ``make signoff`` of the release (run R68, run record "Release runs").
 The items that
@@ -343,14 +348,14 @@ band height                           17.7% of the die against about 15%, since 
 outline aspect                        6.58:1 against about 7:1, inside the locked       R50
                                       bounds of 6.5 to 7.6
 band starting utilization             21.6% against the specification's 46%             R50
-reduced revision                      its band of 19.0 um is crowded at the centre on   R53, R56,
-                                      the present outline; four attempts, the last      R57 to R67,
-                                      with the base's placement pressed in height,      R70 to R93
-                                      reached a trial layout without router faults
-                                      that misses setup by 210 ps at sign-off with
-                                      46 slew limits broken, and it is not signed off
+reduced revision                      the layout passes 28 sign-off checks with setup   R111 to R115
+                                      +1.4 ps and hold +1.4 ps; its run failed levels
+                                      on a bank GDS rewritten in that build, and no
+                                      clean ``make signoff`` of one commit has judged
+                                      all three levels together
+reduced starting utilization          37.9% against the specification's 63%             R109
 ====================================  ================================================  ============
 
-The hand-off of the reduced revision follows once it is routed. These
+These
 items and their causes are kept with the sign-off configuration as the
 list of pending items.

@@ -21,8 +21,9 @@ band's top row and a global placement followed; from that commit the
 band's rows are pressed in height and the placement is only legalised
 (section 5). The clock trees, global and detailed routing, the ECO stage
 and the finish then run as for the base, except that the reduced global
-route leaves out ``repair_design`` (section 5), and repair only sizes and
-buffers cells
+route leaves out ``repair_design`` (section 5), its ECO stage is the
+router's own repair (section 6), a trim stage on sign-off's parasitics
+follows it (section 7), and repair only sizes and buffers cells
 (``set_opt_config -keep_logic 1`` in the tool layer). Without that setting
 the first reduced placement rebuilt 207 cones of logic.
 
@@ -509,19 +510,172 @@ failed ``slack`` and ``electrical``:
 The picture shows the reduced top of R109 after its finish stage, drawn by
 ``flow/picture.tcl`` from its final DEF.
 
-7. Open
+7. Sixth attempt: the last rounds on sign-off's parasitics
+=========================================================
+
+R110 left the miss at the lookup lanes into ``u_bank0``, while the flow's
+last reading of the same layout put its worst ends in the arbiter's credit
+loop (-16.1 ps) and the lanes at about -3 ps. Run R111 traced the
+difference on R109's final layout, in the flow's own timer with the
+constraints read again on each set of parasitics (scripts outside the
+repository, at 4 threads):
+
+* With the SPEF of R110's sign-off run (its ``parasitics/SS.spef``), the
+  flow's timer gave sign-off's slack: -15.7 ps at ``u_bank0/lk_line[38]``
+  (sign-off -15.6 ps). With the place-and-route tool's extraction of the
+  same layout it gave -3.0 ps there and -16.1 ps at
+  ``u_arbiter.credit_two[2][33]``, where sign-off reads -0.4 ps. The timer
+  is not the cause; the extraction is. Its exact and selective modes read
+  alike; an older engine of the tool read every path about 16 ps slower.
+* Over the 400 worst ends within 60 ps, the tool's extraction read the
+  ends at bank pins a median 7.4 ps better than sign-off (up to 23.1 ps, at
+  ``u_bank0/lk_line[76]``) and the ends inside the band a median 13.4 ps
+  worse.
+* The cause is the clock tree. The two extractions agree on signal wires to
+  a few per cent, but of the 497 clock nets, sign-off reads the trunk nets of
+  the top's tree 7 to 15% heavier and the leaf nets a median 15% lighter.
+  A path between two registers of the band shares most of its tree, so
+  this cancels; a lookup path launches from the deep tree of the top (15
+  levels) and ends at a bank's clock pin (6 levels), so it does not: at
+  ``lk_line[38]`` sign-off's launch is 10 ps later and its capture 4 ps
+  earlier.
+
+The router's repair of the ECO stage had therefore worked on the credit
+loop, which sign-off passes, and left the lanes, which it fails. That
+also corrects the fifth attempt's finding that useful skew cannot close
+the misses: in sign-off's reading the credit loop meets, and the lookup
+registers have about 440 ps to spare at their own inputs.
+
+The change: a trim stage after the ECO stage (``flow/trim.tcl``, commits
+0a6939f and 8ce4c6a) repairs in rounds judged on the parasitics of
+sign-off's own extractor. ``flow/extract.tcl`` writes them with OpenROAD
+from the round's DEF, with the kit's rules file and via resistances, and
+gave a SPEF equal to sign-off's, line for line, on R109's layout. Each
+round, with the settings of ``flow/settings/pfe_top_reduced_trim.tcl``:
+
+* moves the clock pin of each register that starts an end under the setup
+  margin, with 100 ps to spare at its inputs, to the net ahead of its leaf
+  buffer, once per register;
+* sizes up the driver of each pin over the slew limit by one to three
+  steps, and moves an input port's lone buffer to its port;
+* repairs setup and hold to small margins (5 ps and 2 ps), and puts a
+  buffer before each pin that still misses hold;
+* legalises only new and changed cells, routes the nets that they touch,
+  and reads sign-off's parasitics again. The best round stands.
+
+Trial rounds from R109's ECO database (outside ``make``, at 7 or 8
+threads; each row is one trial, and its rounds read sign-off's setup,
+hold in ps and pins past a limit):
+
+=====  ============================================  ============================================
+Trial  Round of repair                               Rounds on sign-off's parasitics
+=====  ============================================  ============================================
+T1     the ECO stage's full round: every limit       1,376 buffers on 1,329 nets and 696 hold
+       repaired to 15%, setup to 10 ps, hold to      buffers; 6,314 nets routed again left
+       10 ps                                         19,942 router faults; stopped
+T2     drivers of the slew pins sized only; setup    -4.1 / -3.3 / 1;  +0.4 / -8.3 / 1
+       to 3 ps, hold to 2 ps (8 threads)
+T3     T2, and a clock moved only with 30 ps of      -17.0 / +8.7 / 2 (the lookup registers kept
+       hold room after it; the port's buffer moved   their clocks); stopped
+T4     T3 with 15 ps of hold room (7 threads)        -20.7 / -2.5 / 0;  -20.2 / -2.6 / 0;  -0.5 / -2.6 / 0
+T5     T3 with no hold room, each register moved     -7.6 / -2.1 / 0;  -3.2 / -1.7 / 0;  -5.8 / -1.7 / 0
+       once (7 threads)
+T6     T5, setup to 5 ps, buffers before the pins    -9.1 / +0.7 / 0;  -7.6 / +1.2 / 0;  -5.4 / +1.2 / 0;
+       that still miss hold (8 threads)              -2.5 / +1.2 / 0
+=====  ============================================  ============================================
+
+What the trials showed:
+
+* A round must change few cells: with every limit repaired to its margin
+  (T1), the tool's design repair rebuffered 1,329 nets and the band could
+  not route them. Sized drivers and a moved port buffer cleared all 7 slew
+  pins in one round (T2 to T6): the last was ``scan_in[51]``, whose buffer
+  stood far from its port.
+* Moving the lookup registers' clocks is what closes the lanes; a hold
+  room that kept them (T3) lost the round. A register moved twice (T2)
+  left its scan successor 7.7 ps short of hold, which the tool's hold
+  repair could not mend; a register moves once since T5, and a buffer
+  before the pin mends the rest (T6).
+* Rerouting the touched nets moves the worst slack by several ps between
+  rounds (T5), so the stage keeps the best round it has read, and runs up
+  to 8 rounds; T6 gained 2 to 3 ps a round.
+
+* T7 repaired setup to 10 ps from R112's best round (below): -2.1, -0.5
+  and -7.3 ps, no better than 5 ps. T8 from that round swapped the
+  threshold flavour of 18 cells on the two late paths, which share their
+  layout with the cells they replace, so no wire changed: +1.3 ps setup,
+  +1.5 ps hold, with sign-off's parasitics exact.
+
+The stage went into the flow in commits 0a6939f, 8ce4c6a and 9464c0e (the
+flavour swaps before each reading). The runs below were made by ``make
+final-top-reduced`` at 8 threads in a clone of each commit holding the
+bank and base of R94 and the reduced route and ECO stage of R109, which
+``make -o`` kept, since the ECO stage's repair is that of ba9f4fd:
+
+* R112 (8ce4c6a): 8 rounds read -15.7, -8.8, -1.7, -0.5, -12.0, -1.9,
+  -7.3, -5.5 and -6.0 ps of setup, hold +0.4 to +1.5 ps and no pin past a
+  limit after round 1, all routed without a router or antenna fault. The
+  stage kept round 3, 0.5 ps short at ``u_arbiter.credit_two[0][33]`` and
+  ``u_l2_port.fill_tag_q[2]``. Not signed off.
+* R113 (9464c0e): 44 cells swapped before the first reading took it from
+  -15.7 to +1.7 ps, with the 7 slew pins left; one round cleared them and
+  read -8.4 ps, and 17 swaps brought it to +1.2 ps setup and +1.4 ps hold
+  with no pin past a limit, where the stage stopped. The finish stage
+  routed nothing more. ``make check-pins`` passed (624 pins, strip 4.00%),
+  ``make equiv-reduced`` passed (exit 0), ``make port-clocks-reduced``
+  passed at both corners, and ``make flat-timing-reduced`` failed at SS
+  with -15.3 ps, since it read the router's extraction of the final layout
+  (``final.spef``).
+* R115 (a308496): the finish stage of the reduced top writes
+  ``final.spef`` with sign-off's extractor and reads the constraints again
+  on it. Run on R113's trim database at 4 threads, it wrote the same
+  final DEF, netlist and database as R113 (equal SHA-256; the GDS differs
+  only in its header), read +0.16 ps setup and +1.44 ps hold, and ``make
+  flat-timing-reduced`` passed: +1.6 ps setup and +9.2 ps hold at SS,
+  +188.8 ps and +1.4 ps at FF.
+
+R114, the sign-off command's whole run on R113's layout (``make
+signoff-pfe_top-reduced`` in that clone, beside the bank's passed run of
+R94), passed 28 checks, ``slack``, ``electrical``, ``drc``, ``lvs``,
+``ir``, ``equiv`` and ``frozen`` among them, and failed ``levels``: at
+the run's start ``make`` ran the bank's stages again, since the stage
+scripts had changed, and wrote the same database, DEF, netlist and SPEF
+as R94 but a GDS that differs from R94's in its header bytes, which the
+bank's passed run had not judged. The reduced top's own GDS had merged
+R94's bank GDS before that.
+
+.. code-block:: none
+
+   R114 PASS  slack        36 of 36 items passed, 518 s
+   R114         setup/func/SS: 0.00137 ns (at least 0), fill_tag[2] to u_l2_port.fill_tag_q[2]$_DFF_P_/D
+   R114         hold/func/FF: 0.001418 ns (at least 0), u_walker.lk_line[51]$_DFF_P_/QN to u_walker.hash_line[51]$_DFFE_PP_/SI
+   R114 PASS  electrical   13 of 13 items passed, 516 s
+   R114         slew/func/SS: 0 pins over; worst _48061_/A 0.3157 ns (at most 0.32)
+   R114 PASS  drc          3 of 3 items passed, 4595 s
+   R114 PASS  ir           drop/VDD 0.81029 % (at most 2), drop/VSS 0.76629 %
+   R114 FAIL  levels       0 of 1 items passed: pfe_bank: no run of its own has judged this GDS
+   R114 SIGNOFF FAIL pfe_top-reduced (not signed off): 28 passed; failed: levels; not applicable: lock, antenna, rebuilt, faults, record
+
+R116 runs the same command again in that clone, with R94's bank GDS put
+back.
+
+.. image:: ../doc/pictures/pfe_top_reduced_r113_final.png
+   :width: 100%
+   :alt: reduced top of run R113, routed and filled
+
+The picture shows the reduced top of R113 after its finish stage, drawn by
+``flow/picture.tcl`` from its final DEF (R115's DEF is the same file).
+
+8. Open
 =======
 
-The reduced revision is not signed off. Its best figures are those of the
-flow of commit ba9f4fd (R109, R110): routed without faults, it keeps its
-pins, proves equal to the base and passes 27 of the sign-off command's
-checks, but misses setup by 15.6 ps at SS on 23 ends (the lookup lanes to
-``u_bank0`` and the credit loop) and breaks the slew limit at 7 pins of four
-nets that the held nets push round. The cause is the band's centre: the
-base's top logic in a band of 19.0 um meets full tracks there, so nets go
-round over the banks; holding the late nets short and the router's routed
-repair won back 194 ps of the 210 ps (R91 against R110). Holding the nets
-over their slew limit as well, and the two own timing checks of the
-reduced top, were not run. The locked limits hold the top's signals to M7
-and the locked area holds the base's height, so neither more layers nor a
-taller band is open.
+The reduced revision's layout of commit 9464c0e (R113) passes every check
+of the sign-off command that judges it, with setup +1.4 ps at SS and hold
++1.4 ps at FF (R114); its sign-off verdict waits on ``levels``, which
+failed on a bank GDS that ``make`` had written again in that build (R116
+repeats the run). Its margins are thin: the trim stage aims at +1 ps on
+sign-off's parasitics. A clean ``make signoff`` of the present commit,
+which would build the bank, the base and the reduced top in one run and
+remake the reduced route and ECO stages that R112 to R115 took from R109,
+has not been run. The reduced band's starting utilization stands with its
+cause in ``signoff/pending``.

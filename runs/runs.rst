@@ -33,8 +33,9 @@ revision" lists, at 4 threads (the trial detailed route of R64 at 8),
 outside ``make``. Runs R70 to R87 and R89 to R93 were made in the same way on a copy of
 commit 299675e with the base and the reduced floorplan of run R68 (trial
 routes and ECO stages at 8 threads); the run record "Reduced revision"
-lists their changes. Runs R95 to R108 are listed there as well, and R94
-in "Release runs".
+lists their changes. Runs R95 to R108 and R111 are listed there as well,
+and R94 in "Release runs". R112 to R116 ran in clones that held the bank
+and base top of R94, with ``make -o`` keeping them.
 
 .. list-table::
    :header-rows: 1
@@ -1342,6 +1343,61 @@ in "Release runs".
      - --
      - 0
      - 27 passed; slack and electrical failed
+     - "Reduced revision"
+   * - R111
+     - R109's layout and ECO database, trials T1 to T8
+     - top
+     - reduced, trim trials
+     - -15.7 to +1.3 on sign-off's parasitics
+     - --
+     - +1.5
+     - 0
+     - 0
+     - router's extraction 23 ps off at the banks
+     - "Reduced revision"
+   * - R112
+     - 8ce4c6a, ``make final-top-reduced``
+     - top
+     - reduced, trim
+     - -0.5 on sign-off's parasitics
+     - --
+     - +1.5
+     - 0
+     - 0
+     - best of 8 rounds
+     - "Reduced revision"
+   * - R113
+     - 9464c0e, ``make final-top-reduced``
+     - top
+     - reduced, trim
+     - +1.2 on sign-off's parasitics
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - pins, equivalence, port clocks pass; flat timing -15.3 on the router's extraction
+     - "Reduced revision"
+   * - R114
+     - R113's layout, ``make signoff-pfe_top-reduced``
+     - top
+     - sign-off, reduced
+     - +1.4
+     - 0
+     - +1.4 (FF)
+     - --
+     - 0
+     - 28 passed; levels failed on a rewritten bank GDS
+     - "Reduced revision"
+   * - R115
+     - a308496, finish stage on R113's trim database
+     - top
+     - reduced, finish
+     - +0.16 on sign-off's parasitics
+     - 0
+     - +1.4
+     - --
+     - --
+     - same DEF as R113; flat timing +1.6 passes; hand-off of 9 files
      - "Reduced revision"
 
 2. Studies
