@@ -511,8 +511,8 @@ The picture shows the reduced top of R109 after its finish stage, drawn by
 ``flow/picture.tcl`` from its final DEF.
 
 7. Sixth attempt: the last rounds on sign-off's parasitics
-=========================================================
 ==========================================================
+
 R110 left the miss at the lookup lanes into ``u_bank0``, while the flow's
 last reading of the same layout put its worst ends in the arbiter's credit
 loop (-16.1 ps) and the lanes at about -3 ps. Run R111 traced the
