@@ -79,8 +79,12 @@ if empty:
 # Stream out
 # ------------------------------------------------------------------------------
 
+# Without the stream's timestamps the same layout gives the same bytes, so
+# that a stage run again does not give sign-off a GDS that its earlier run
+# did not judge (run R114 failed its levels check on such a bank GDS).
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(args.out, save)
 
