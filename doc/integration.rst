@@ -48,8 +48,7 @@ and its files are never mixed with those of the other revision.
 The hand-off runs no layout stage. Each level must be routed to GDS first
 (``make final-bank final-top``), and the target of a level whose routed
 files are missing fails with their names. The reduced top of commit 9464c0e
-routes to GDS (run R113) and passes every sign-off check that judges its
-layout (run R114), but its verdict is not yet SIGNOFF PASS (section 12).
+routes to GDS (run R113) and gives SIGNOFF PASS (run R116).
 ``make handoff-pfe_top_reduced`` of commit a308496 gathered its nine files
 with their manifest on that layout (run R115); its SPEF comes from the
 extractor that sign-off runs.
@@ -310,7 +309,7 @@ earlier outline (run record "Reduced revision"). On the present outline it
 passed on the same 624 pins, with a strip of 5.552 um (4.00%), on the
 reduced top that ``make final-top-reduced`` of commit 9464c0e routed (run
 R113), whose sign-off run meets setup by +1.4 ps at SS and hold by +1.4 ps
-at FF (R114). These margins are thin, so the reduced revision's port
+at FF (R114, R116). These margins are thin, so the reduced revision's port
 budgets of section 4 leave no room beyond them.
 
 11. Register-file timing and layout
@@ -348,9 +347,7 @@ band height                           17.7% of the die against about 15%, since 
 outline aspect                        6.58:1 against about 7:1, inside the locked       R50
                                       bounds of 6.5 to 7.6
 band starting utilization             21.6% against the specification's 46%             R50
-reduced revision                      the layout passes 28 sign-off checks with setup   R111 to R115
-                                      +1.4 ps and hold +1.4 ps; its run failed levels
-                                      on a bank GDS rewritten in that build, and no
+one run for all levels                each level has SIGNOFF PASS (R94, R116), but no   R94, R116
                                       clean ``make signoff`` of one commit has judged
                                       all three levels together
 reduced starting utilization          37.9% against the specification's 63%             R109

@@ -656,8 +656,20 @@ R94's bank GDS before that.
    R114 FAIL  levels       0 of 1 items passed: pfe_bank: no run of its own has judged this GDS
    R114 SIGNOFF FAIL pfe_top-reduced (not signed off): 28 passed; failed: levels; not applicable: lock, antenna, rebuilt, faults, record
 
-R116 runs the same command again in that clone, with R94's bank GDS put
-back.
+R116 ran the same command again in that clone (``signoff run`` as the
+make target gives it, without ``make``, so that no stage ran again), with
+R94's bank GDS put back, and gave SIGNOFF PASS with the same figures:
+
+.. code-block:: none
+
+   R116 PASS  slack        setup/func/SS 0.00137 ns, hold/func/FF 0.001418 ns
+   R116 PASS  electrical   slew/func/SS: 0 pins over; worst _48061_/A 0.3157 ns (at most 0.32)
+   R116 PASS  drc          3 of 3 items passed, 4626 s
+   R116 PASS  levels       1 of 1 items passed: build/signoff/pfe_bank/report.json says PASS
+   R116 SIGNOFF PASS pfe_top-reduced: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Commit bb81117 writes every GDS without the stream's timestamps, so that a
+stage run again gives the same bytes.
 
 .. image:: ../doc/pictures/pfe_top_reduced_r113_final.png
    :width: 100%
@@ -669,13 +681,11 @@ The picture shows the reduced top of R113 after its finish stage, drawn by
 8. Open
 =======
 
-The reduced revision's layout of commit 9464c0e (R113) passes every check
-of the sign-off command that judges it, with setup +1.4 ps at SS and hold
-+1.4 ps at FF (R114); its sign-off verdict waits on ``levels``, which
-failed on a bank GDS that ``make`` had written again in that build (R116
-repeats the run). Its margins are thin: the trim stage aims at +1 ps on
-sign-off's parasitics. A clean ``make signoff`` of the present commit,
-which would build the bank, the base and the reduced top in one run and
-remake the reduced route and ECO stages that R112 to R115 took from R109,
-has not been run. The reduced band's starting utilization stands with its
-cause in ``signoff/pending``.
+The reduced revision's layout of commit 9464c0e (R113) gives SIGNOFF PASS
+(R116), with setup +1.4 ps at SS and hold +1.4 ps at FF. Its margins are
+thin: the trim stage aims at +1 ps on sign-off's parasitics. A clean
+``make signoff`` of the present commit, which would build the bank, the
+base and the reduced top in one run and remake the reduced route and ECO
+stages that R112 to R116 took from R109, has not been run, and release 1.0
+stays on the commit of run R68. The reduced band's starting utilization
+stands with its cause in ``signoff/pending``.

@@ -1399,6 +1399,17 @@ and base top of R94, with ``make -o`` keeping them.
      - --
      - same DEF as R113; flat timing +1.6 passes; hand-off of 9 files
      - "Reduced revision"
+   * - R116
+     - R113's layout, ``signoff run`` again, R94's bank GDS
+     - top
+     - sign-off, reduced
+     - +1.4
+     - 0
+     - +1.4 (FF)
+     - --
+     - 0
+     - SIGNOFF PASS, 29 passed
+     - "Reduced revision"
 
 2. Studies
 ==========
