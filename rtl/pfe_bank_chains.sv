@@ -307,19 +307,24 @@ module pfe_bank_chains
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  // The checks start after the first reset of eight cycles or more. Before it
-  // the bank's reset input can read low on arbitrary state, or carry a short
-  // pulse from the power-up state of the top's reset pipeline.
-  logic [3:0] reset_cycles = '0;
+  // The first reset that the rst_n pin makes arms the checks, and they then
+  // run in every cycle out of reset. The bank's reset input follows the pin
+  // through RESET_STAGES flops, so from that many edges on it carries the pin
+  // alone, and a reset seen there, the shortest legal one included, is the
+  // pin's. Before then it can hold the power-up state of the reset pipeline.
+  int unsigned reset_edges  = 0;
+  logic        checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset_cycles != 4'd8) begin
-      reset_cycles <= rst ? reset_cycles + 4'd1 : 4'd0;
+    if (reset_edges < RESET_STAGES) begin
+      reset_edges <= reset_edges + 1;
+    end else if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_cycles == 4'd8 && !rst) begin
+    if (checks_armed && rst === 1'b0) begin
       assert ((rq_in_valid_q & own_request_valid) == '0);
       assert (!(|ld_in_valid_q[1:0] && |own_landed_valid[1:0]));
       assert (!(|ld_in_valid_q[3:2] && |own_landed_valid[3:2]));

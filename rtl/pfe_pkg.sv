@@ -5,7 +5,7 @@
 package pfe_pkg;
 
   // block sizes
-  localparam int ENTRIES          = 76;
+  localparam int ENTRIES          = 80;
   localparam int ENTRY_W          = 7;
   localparam int BANKS            = 6;
   localparam int BANK_W           = 3;
@@ -32,6 +32,11 @@ package pfe_pkg;
   // request word and fill tag
   localparam int WORD_W           = 64;
   localparam int FILL_TAG_W       = 10;
+
+  // reset: flops from the rst_n pin to the bank's logic, two in the top's
+  // synchronizer, two stages in the top and one in the bank; the bank's
+  // checks read it
+  localparam int RESET_STAGES     = 5;
 
   // credits
   localparam int CREDIT_W         = 5;
