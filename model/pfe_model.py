@@ -99,7 +99,7 @@ def walk(descriptor):
 # -----------------------------------------------------------------------------
 
 def bank_hash(line):
-    return (line + (line >> 3) + (line >> 7) + (line >> 12)) % 6
+    return (line + (line >> 3) + 2 * (line >> 5) + 5 * (line >> 11)) % 6
 
 
 def slice_hash(line):

@@ -26,15 +26,20 @@ module pfe_bank_hash
     return sum[1:0];
   endfunction
 
-  // The bank is (a + (a >> 3) + (a >> 7) + (a >> 12)) mod 6 of the line address a.
-  // The sum of shifted copies keeps rows at pitches of multiples of three lines
-  // from falling on two banks only.
+  function automatic logic [1:0] double_mod3(input logic [1:0] a);
+    return (a == 2'd0) ? 2'd0 : 2'd3 - a;
+  endfunction
+
+  // The bank is (a + (a >> 3) + 2 * (a >> 5) + 5 * (a >> 11)) mod 6 of the line
+  // address a. The shifted copies spread rows at pitches of multiples of three
+  // lines, and their weights deal sequential lines evenly to the six banks
+  // over any run that is in flight at once.
   logic [LINE_W-1:0] term [TERMS];
 
   assign term[0] = line;
   assign term[1] = line >> 3;
-  assign term[2] = line >> 7;
-  assign term[3] = line >> 12;
+  assign term[2] = line >> 5;
+  assign term[3] = line >> 11;
 
   // each term mod 3 as a sum of base-4 digits, reduced in three groups
   logic [1:0] group_residue [TERMS][GROUPS];
@@ -57,7 +62,7 @@ module pfe_bank_hash
   // sum mod 2
   logic parity;
 
-  assign parity = line[0] ^ line[3] ^ line[7] ^ line[12];
+  assign parity = line[0] ^ line[3] ^ line[11];
 
   // slice fold
   logic [SLICE_W-1:0] slice_fold;
@@ -88,7 +93,8 @@ module pfe_bank_hash
     for (int t = 0; t < TERMS; t++) begin
       term_residue[t] = add_mod3(add_mod3(residue_q[t][0], residue_q[t][1]), residue_q[t][2]);
     end
-    residue = add_mod3(add_mod3(term_residue[0], term_residue[1]), add_mod3(term_residue[2], term_residue[3]));
+    residue = add_mod3(add_mod3(term_residue[0], term_residue[1]),
+                       double_mod3(add_mod3(term_residue[2], term_residue[3])));
   end
 
   // The bank is (3 * parity + 4 * residue) mod 6, the value that is congruent to the

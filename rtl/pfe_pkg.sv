@@ -5,7 +5,7 @@
 package pfe_pkg;
 
   // block sizes
-  localparam int ENTRIES          = 80;
+  localparam int ENTRIES          = 76;
   localparam int ENTRY_W          = 7;
   localparam int BANKS            = 6;
   localparam int BANK_W           = 3;

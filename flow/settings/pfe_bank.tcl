@@ -9,9 +9,9 @@ set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* *_SL}
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline of the RTL freeze, sized for the cells with scan flops and taps
-# at 62% over the rows beside the register files. Six banks, their channels
-# and a band of 15% of the height give the die its 7:1 shape. The width is a whole number of
+# 76 entries: 8,915 um2 of cells with scan flops and taps at 62% over the
+# rows beside the register files. Six banks, their channels and a band of 15%
+# of the height give the die its 7:1 shape. The width is a whole number of
 # sites and 0.024 um off the M5 grid, so that mirrored copies at the top land
 # on track, and the height is a whole number of rows.
 set die_width          144.936
