@@ -268,7 +268,7 @@ The block is fed from the chip's bump array on a 50 um pitch for each of VDD
 and VSS, joined on the M9 straps of the block's mesh. The static IR drop
 limit of 3% of the supply for each rail is shared as 1.0% inside a partition
 and 2.0% at the top. Each SRAM macro counts 3 mW in the drop analysis. The
-top's drop exceeds its share (section 12).
+top's sign-off gives 1.54% on VDD and 1.60% on VSS (run R68).
 
 9. Scan
 =======

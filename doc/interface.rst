@@ -84,7 +84,8 @@ Bits         Field       Meaning
 [207:176]    stride3     bytes between steps of dimension 3
 [239:208]    stride4     bytes between steps of dimension 4
 [242:240]    policy      eviction priority, 0 evicts first, 7 is retained most
-[250:243]    tag         tile tag, returned on ``retire_tag``
+[250:243]    tag         tile tag, returned on ``retire_tag``; need not be
+                         unique among outstanding tiles
 [255:251]    reserved    ignored
 ===========  ==========  =====================================================
 
@@ -111,7 +112,9 @@ Bits       Field             Meaning
 =========  ================  ================================================
 [40:0]     line              line address, byte address bits [47:7]
 [44:41]    sectors           sector mask, at least one bit set
-[47:45]    priority          eviction priority, the highest of the tiles merged
+[47:45]    priority          the highest policy of the tiles merged into the
+                             entry up to the cycle the word is formed; an
+                             entry keeps it while it lives
 [53:48]    slice             L2 slice (section 3.3)
 [63:54]    fill tag          returned unchanged on ``fill_tag``
 =========  ================  ================================================
@@ -127,14 +130,16 @@ Each line is handled by one of six banks and addressed to one of 64 slices.
 Both are functions of the line address ``a`` (41 bits), in which ``a >> k``
 is the address shifted right by ``k`` bits.
 
-* Bank: ``(a + (a >> 3) + (a >> 7) + (a >> 12)) mod 6``.
+* Bank: ``(a + (a >> 3) + 2 * (a >> 5) + 5 * (a >> 11)) mod 6``.
 * Slice: ``a[5:0] ^ a[11:6] ^ a[17:12] ^ a[23:18] ^ a[29:24] ^ a[35:30] ^
   {0, a[40:36]}``.
 
-The bank hash spreads sequential lines, and rows at pitches of any multiple
-of 3 lines, evenly over the six banks. No single bank takes more than about
-a quarter of the lines of a one-line-per-row walk at any row pitch from 1 to
-199 lines.
+The bank hash spreads sequential lines evenly over the six banks: no bank
+takes more than 75 of any 440 consecutive lines. No single bank takes more
+than about a quarter of the lines of a one-line-per-row walk at any row pitch
+from 1 to 199 lines. At some larger pitches the rows crowd into fewer banks.
+At a multiple of 12,288 lines (1.5 MiB) every row falls in one bank, and at a
+power of two of 4,096 lines (512 KiB) or more the rows fall in three banks.
 
 3.4 Ring packet
 ---------------
@@ -157,12 +162,14 @@ Bits       Field            Meaning
 
 An engine that receives a request with a hop count of 0 answers it with a
 response that keeps the hop, write and address fields and carries the read
-data, or the written data for a write. A request with a higher hop count is
+data, or the write's data as sent. A request with a higher hop count is
 passed on with the count less one. A response is passed on unchanged. A
 passed packet leaves ``ring_out`` exactly 2 ``ring_clk`` cycles after it
 arrived on ``ring_in``. The response to a request for this engine leaves
 after the access has crossed to the core and back, within 16 ``ring_clk``
-cycles. The ring carries one transaction
+cycles. Both are counted from the ``ring_clk`` edge that samples the packet
+on ``ring_in`` to the edge at which the next engine samples its packet on
+``ring_out``. The ring carries one transaction
 at a time: the ring master sends a request only after the response to the
 previous one has come back.
 
@@ -193,7 +200,8 @@ tile slot is in use. A write to CREDIT_INIT overwrites the credit counts, so
 it is allowed only while the block is idle and the crossbar has returned
 every credit. Note that a tile can retire before the credits of its requests
 have come back. A value of 0 must not be written, because it stops all
-traffic until the next core reset.
+traffic until the next core reset. A write to a read-only register changes
+nothing and is answered without the error bit.
 
 5. Operation
 ============
@@ -206,6 +214,7 @@ and ``desc_ready`` are both high. ``desc_ready`` is high only while the
 descriptor queue has room, one of the 32 tile slots is free and the core is
 out of reset, so at most 32 tiles are outstanding. ``desc_data`` must hold
 its value while ``desc_valid`` is high and ``desc_ready`` low.
+``desc_valid`` may fall before its transfer.
 
 A tile retires once the walk of its box is finished and every sector of the
 box has landed, which means that a fill completion for a request holding the
@@ -240,7 +249,11 @@ requests across slices and lanes is free.
 ``rst_n`` and ``ring_rst_n`` are each sampled by two flip-flops of their own
 clock. A reset pin must be held low for at least 4 cycles of its clock. Its
 logic leaves reset at the third rising edge after the pin is first sampled
-high. Credits and fills sampled at that edge or later are taken.
+high. Edges are counted from the one that first samples the pin at its new
+level, which is the first. The logic enters reset at the third edge that
+samples the pin low, so ``desc_ready``, ``retire_valid`` and ``req_valid``
+can still be high up to that edge, and a transfer there is lost with the
+reset. Credits and fills sampled at that edge or later are taken.
 ``desc_ready`` rises after that edge, so the first descriptor can be
 accepted at the fourth. The ring node still sees the core as in reset for
 one more cycle after a ring reset, so a ring request sampled at the third
@@ -285,7 +298,9 @@ a lookup names sectors in the cycle    the fill is applied first: the filled sec
 their fill arrives                     requested again for the new tile
 a third tile looks up a line that      the lookup waits in its bank until a tile of the
 already serves two tiles               entry has landed all its sectors, then merges or
-                                       allocates
+                                       allocates, and every sector of its lookup that no
+                                       request in flight holds is requested, also one
+                                       that landed while it waited
 a credit returns in the cycle a bid    the slice stays ready in its bank and is bid again
 for its slice is refused
 two grants for one slice in a cycle    only while the slice holds two credits or more

@@ -88,6 +88,7 @@ toggles whenever it reloads or empties the slot. A bid is eligible when it is
 valid, its slot is not busy and its slice holds a credit. In one cycle the
 arbiter picks up to two eligible bids from different banks, taking one slice
 twice only when it holds two credits, and rotates its priority for fairness.
+A bank with an eligible bid is passed over at most 5 times.
 It refuses every other valid bid that is not busy and whose slice holds no
 credit. It updates the credit table with the grants and with the credits
 returned on the L2 port in the same cycle. The returns, and a CREDIT_INIT
@@ -256,6 +257,11 @@ fill at the ``fill_`` pins to its landed report at     15
 the centre
 credit at the ``credit_`` pins to its use by the       4
 arbiter and its broadcast to the banks
+descriptor accepted to its first request, idle block   27
+last fill at the ``fill_`` pins to retirement at the   18
+``retire_`` pins
+credit at the ``credit_`` pins to the request of a     18
+slice that waited for it
 =====================================================  ========
 
 An entry is therefore held for about 15 cycles from its allocation to the
@@ -641,12 +647,9 @@ and pin order.
 
 On the base's routed netlist the reduced band starts at 37.9% (run R53),
 against the specified 63%, for the cause given in section 7.1, and the miss
-is listed as open. The reduced band of 19.0 um did not route on the built
-outline: global routing failed near the centre channel at up to 389% of the
-tracks (run R53), the crowding that stopped the base's band of 15%. On the
-earlier outline, with a band of 24.7%, the same flow closed at +3.3 ps setup
-and +12.2 ps hold, proved equal to the base and kept its pins (run record
-"Reduced revision").
+is listed as open. The reduced band of 19.0 um routes on the built outline
+without router faults after the ECO and trim stages, and its sign-off passes
+(runs R113 and R116, run record "Reduced revision").
 
 11. Verification
 ================
