@@ -73,8 +73,8 @@ reason = "tied to a constant for each bank instance at the top"
 # =============================================================================
 
 [[retimed]]
-registers = ["u_issue.*"]
-reason    = "The grant delay line of u_issue is an unpacked array whose element 0 is the grant input, driven by a continuous assignment. The check's RTL reader (Yosys with slang) cannot make such an array a memory and flattens it to a vector with element k at bit 4-k, so its registers of stages 1 to 4 are named delay_lane[3] to [0]. Synthesis keeps every stage under its element's name with the RTL's next state (delay_lane[k] takes delay_lane[k-1], lock_lane takes stage 0, 2 or 4), so pairing by name takes the wrong stages and finds no partner for delay_lane[4]. Every output is proved equal to the RTL, and the equiv check and the equivalence job prove the netlist."
+registers = ["u_issue.delay_lane*"]
+reason    = "The grant delay line of u_issue is an unpacked array whose element 0 is the grant input, driven by a continuous assignment. The check's RTL reader cannot make such an array a memory and flattens it to a vector with element k at bit 4-k, so it names the stages of delay_lane in reverse and pairs each with the wrong next state. Synthesis keeps every stage under its element's name with the RTL's next state, and the equiv check and the equivalence job prove the netlist."
 
 # =============================================================================
 # Power
