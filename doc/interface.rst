@@ -130,16 +130,18 @@ Each line is handled by one of six banks and addressed to one of 64 slices.
 Both are functions of the line address ``a`` (41 bits), in which ``a >> k``
 is the address shifted right by ``k`` bits.
 
-* Bank: ``(a + (a >> 3) + 2 * (a >> 5) + 5 * (a >> 11)) mod 6``.
+* Bank: ``(a + (a >> 3) + 5 * (a >> 5) + 5 * (a >> 6) + (a >> 7) + (a >> 16))
+  mod 6``.
 * Slice: ``a[5:0] ^ a[11:6] ^ a[17:12] ^ a[23:18] ^ a[29:24] ^ a[35:30] ^
   {0, a[40:36]}``.
 
 The bank hash spreads sequential lines evenly over the six banks: no bank
-takes more than 75 of any 440 consecutive lines. No single bank takes more
+takes more than 77 of any 440 consecutive lines. No single bank takes more
 than about a quarter of the lines of a one-line-per-row walk at any row pitch
 from 1 to 199 lines. At some larger pitches the rows crowd into fewer banks.
-At a multiple of 12,288 lines (1.5 MiB) every row falls in one bank, and at a
-power of two of 4,096 lines (512 KiB) or more the rows fall in three banks.
+At a multiple of 768 lines (96 KiB) the rows within each block of 65,536
+lines (8 MiB) fall in one bank, and at a power of two of 131,072 lines
+(16 MiB) or more, or three times such a power, every row falls in one bank.
 
 3.4 Ring packet
 ---------------

@@ -99,7 +99,7 @@ def walk(descriptor):
 # -----------------------------------------------------------------------------
 
 def bank_hash(line):
-    return (line + (line >> 3) + 2 * (line >> 5) + 5 * (line >> 11)) % 6
+    return (line + (line >> 3) + 5 * (line >> 5) + 5 * (line >> 6) + (line >> 7) + (line >> 16)) % 6
 
 
 def slice_hash(line):
@@ -282,8 +282,9 @@ MIB = 1024 * KIB
 
 def study_shapes():
     """Large boxes of distinct lines, several of them with strides of whole
-    multiples of 128 lines (16 KiB)."""
+    multiples of 128 lines (16 KiB), and plain sequential lines."""
     return {
+        "sequential lines": Descriptor(0, (64 * KIB - 1, 40, 1, 1, 1), (64 * KIB, 0, 0, 0)),
         "2-D, 32-line rows": Descriptor(0, (4 * KIB, 64, 1, 1, 1), (4 * KIB, 0, 0, 0)),
         "8-line rows, 128-line stride": Descriptor(0, (1 * KIB, 256, 1, 1, 1), (16 * KIB, 0, 0, 0)),
         "2-line rows, 256-line stride": Descriptor(0, (256, 64, 8, 1, 1), (32 * KIB, 2 * MIB, 0, 0)),
@@ -305,14 +306,16 @@ def study_mix():
 
 def study(arguments):
     mix = study_mix()
-    print("ENTRIES  lines/kcycle  bank mean occupancy              bank max occupancy")
+    print("ENTRIES  lines/kcycle  worst shape  bank mean occupancy              bank max occupancy")
     chosen = None
     for entries in range(arguments.low, arguments.high + 1):
         rate, mean, peak = Model(entries, mix).run(arguments.warm, arguments.cycles)
-        print("%7d  %12.1f  %-32s %s" % (
-            entries, rate, " ".join("%4.1f" % value for value in mean),
+        worst = min(Model(entries, [dataclasses.replace(shape, base=(1 << 32) + shape.base)]).run(
+            arguments.warm, arguments.cycles)[0] for shape in study_shapes().values())
+        print("%7d  %12.1f  %11.1f  %-32s %s" % (
+            entries, rate, worst, " ".join("%4.1f" % value for value in mean),
             " ".join("%3d" % value for value in peak)))
-        if chosen is None and entries % 2 == 0 and rate >= 2000 - arguments.tolerance:
+        if chosen is None and entries % 2 == 0 and min(rate, worst) >= 2000 - arguments.tolerance:
             chosen = entries
     print()
     print("shape at ENTRIES=%d" % (chosen or arguments.high))
