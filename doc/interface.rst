@@ -130,18 +130,18 @@ Each line is handled by one of six banks and addressed to one of 64 slices.
 Both are functions of the line address ``a`` (41 bits), in which ``a >> k``
 is the address shifted right by ``k`` bits.
 
-* Bank: ``(a + (a >> 3) + 5 * (a >> 5) + 5 * (a >> 6) + (a >> 7) + (a >> 16))
-  mod 6``.
+* Bank: ``(a + (a >> 3) + 5 * (a >> 5) + 5 * (a >> 6) + (a >> 7) + (a >> 11) +
+  (a >> 15) + (a >> 19) + (a >> 23)) mod 6``.
 * Slice: ``a[5:0] ^ a[11:6] ^ a[17:12] ^ a[23:18] ^ a[29:24] ^ a[35:30] ^
   {0, a[40:36]}``.
 
 The bank hash spreads sequential lines evenly over the six banks: no bank
-takes more than 77 of any 440 consecutive lines. No single bank takes more
+takes more than 78 of any 440 consecutive lines. No single bank takes more
 than about a quarter of the lines of a one-line-per-row walk at any row pitch
-from 1 to 199 lines. At some larger pitches the rows crowd into fewer banks.
-At a multiple of 768 lines (96 KiB) the rows within each block of 65,536
-lines (8 MiB) fall in one bank, and at a power of two of 131,072 lines
-(16 MiB) or more, or three times such a power, every row falls in one bank.
+from 1 to 199 lines, and rows at a power of two of up to 2^23 lines (1 GiB)
+use all six banks. At larger pitches the rows crowd into fewer banks: at a
+power of two of 2^24 lines (2 GiB) or more they fall in three banks, and at
+three times such a power every row falls in one bank.
 
 3.4 Ring packet
 ---------------

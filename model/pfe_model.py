@@ -99,7 +99,8 @@ def walk(descriptor):
 # -----------------------------------------------------------------------------
 
 def bank_hash(line):
-    return (line + (line >> 3) + 5 * (line >> 5) + 5 * (line >> 6) + (line >> 7) + (line >> 16)) % 6
+    return (line + (line >> 3) + 5 * (line >> 5) + 5 * (line >> 6) + (line >> 7) + (line >> 11)
+            + (line >> 15) + (line >> 19) + (line >> 23)) % 6
 
 
 def slice_hash(line):

@@ -12,7 +12,7 @@ module pfe_bank_hash
   output logic [SLICE_W-1:0] slice
 );
 
-  localparam int TERMS        = 6;
+  localparam int TERMS        = 9;
   localparam int DIGITS       = (LINE_W + 1) / 2;
   localparam int GROUPS       = 3;
   localparam int GROUP_DIGITS = (DIGITS + GROUPS - 1) / GROUPS;
@@ -30,11 +30,12 @@ module pfe_bank_hash
     return (a == 2'd0) ? 2'd0 : 2'd3 - a;
   endfunction
 
-  // The bank is (a + (a >> 3) + 5 * (a >> 5) + 5 * (a >> 6) + (a >> 7) + (a >> 16))
-  // mod 6 of the line address a. The shifted copies spread rows at pitches of
-  // multiples of three lines, and their weights deal sequential lines evenly
-  // to the six banks over any run that is in flight at once. Terms 2 and 3
-  // weigh 2 mod 3 and 1 mod 2.
+  // The bank is (a + (a >> 3) + 5 * (a >> 5) + 5 * (a >> 6) + (a >> 7) + (a >> 11) +
+  // (a >> 15) + (a >> 19) + (a >> 23)) mod 6 of the line address a. The low
+  // terms deal sequential lines evenly to the six banks over any run that is
+  // in flight at once, and the terms every four bits above them spread rows
+  // at pitches of multiples of three lines, up to large powers of two. Terms
+  // 2 and 3 weigh 2 mod 3 and 1 mod 2.
   logic [LINE_W-1:0] term [TERMS];
 
   assign term[0] = line;
@@ -42,7 +43,10 @@ module pfe_bank_hash
   assign term[2] = line >> 5;
   assign term[3] = line >> 6;
   assign term[4] = line >> 7;
-  assign term[5] = line >> 16;
+  assign term[5] = line >> 11;
+  assign term[6] = line >> 15;
+  assign term[7] = line >> 19;
+  assign term[8] = line >> 23;
 
   // each term mod 3 as a sum of base-4 digits, reduced in three groups
   logic [1:0] group_residue [TERMS][GROUPS];
@@ -65,7 +69,7 @@ module pfe_bank_hash
   // sum mod 2
   logic parity;
 
-  assign parity = line[0] ^ line[3] ^ line[5] ^ line[6] ^ line[7] ^ line[16];
+  assign parity = line[0] ^ line[3] ^ line[5] ^ line[6] ^ line[7] ^ line[11] ^ line[15] ^ line[19] ^ line[23];
 
   // slice fold
   logic [SLICE_W-1:0] slice_fold;
@@ -96,8 +100,9 @@ module pfe_bank_hash
     for (int t = 0; t < TERMS; t++) begin
       term_residue[t] = add_mod3(add_mod3(residue_q[t][0], residue_q[t][1]), residue_q[t][2]);
     end
-    residue = add_mod3(add_mod3(add_mod3(term_residue[0], term_residue[1]),
-                                add_mod3(term_residue[4], term_residue[5])),
+    residue = add_mod3(add_mod3(add_mod3(add_mod3(term_residue[0], term_residue[1]),
+                                         add_mod3(term_residue[4], term_residue[5])),
+                                add_mod3(add_mod3(term_residue[6], term_residue[7]), term_residue[8])),
                        double_mod3(add_mod3(term_residue[2], term_residue[3])));
   end
 
