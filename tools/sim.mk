@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# sim.mk  Scan shift and reset checks in the simulator
+# sim.mk  Scan shift, reset and arming checks in the simulator
 # -----------------------------------------------------------------------------
 
 SIM_BUILD     = $(BUILD)/sim
@@ -115,3 +115,57 @@ xcheck-bad: $(CELL_MODELS) $(RESET_BENCH)
 	@grep -m 3 '^FAIL' $(XCHECK_COPY)/reset.log \
 	  || { echo "xcheck-bad: the run failed without a check"; tail -n 20 $(XCHECK_COPY)/reset.log; exit 1; }
 	@echo "xcheck-bad: failed as expected"
+
+# =============================================================================
+# Arming of the bank's checks
+# =============================================================================
+
+# The bench starts the top from random two-state values with both reset pins
+# high, gives it a core reset of the shortest length, a tile of traffic, and
+# then forces the issue check of u_bank0 false. A run passes when the
+# simulator reports that check after the forcing and no failure before it.
+# Each seed draws another power-up state.
+ARM_BENCH   := tb/pfe_reset_arm_tb.sv
+ARM_SEEDS   := $(shell seq 1 16)
+ARM_BAD     := tests/cases/arm_bad
+ARM_COPY     = $(SIM_BUILD)/arm_bad
+
+# $(1) sources, $(2) seed, $(3) log
+arm_run = $(SIM_CHECK) $(CELL_MODELS) $(1) $(ARM_BENCH) --top pfe_reset_arm_tb --seed $(2) \
+  --two-state=random:$(2) --two-state-module pfe_top > $(3) 2>&1
+
+# verdict of a log: caught, missed, early or unfinished
+arm_verdict = awk '/^arm check: violation forced/ { forced = 1 } \
+  /^(ERROR|FAIL)/ && !forced { early++ } \
+  forced && /\[ProcAssertFail\]/ && /pfe_bank_issue\.sv/ { caught++ } \
+  /^arm check: end/ { ended = 1 } \
+  END { print (!ended ? "unfinished" : early ? "early" : caught ? "caught" : "missed") }' $(1)
+
+.PHONY: check-arm check-arm-bad
+check-arm: $(CELL_MODELS) $(TOP_SOURCES) $(ARM_BENCH)
+	@mkdir -p $(SIM_BUILD)/arm
+	@for seed in $(ARM_SEEDS); do \
+	  log=$(SIM_BUILD)/arm/seed$$seed.log; \
+	  status=0; $(call arm_run,$(TOP_SOURCES),$$seed,$$log) || status=$$?; \
+	  verdict=$$($(call arm_verdict,$$log)); \
+	  if [ $$status -eq 0 ] || [ "$$verdict" != caught ]; then \
+	    echo "check-arm: seed $$seed: exit status $$status, forced violation $$verdict"; \
+	    grep -m 8 -E -A 1 '^(ERROR|FAIL|arm check)' $$log; exit 1; fi; \
+	done
+	@echo "check-arm: the forced violation reported, and no failure before it, from $(words $(ARM_SEEDS)) power-up states"
+
+# The bad case restores the arming after eight cycles of reset, which a
+# reset of four cycles never reaches, so the forced violation must go
+# unreported.
+check-arm-bad: $(CELL_MODELS) $(ARM_BENCH)
+	@rm -rf $(ARM_COPY)
+	@mkdir -p $(ARM_COPY)
+	@cp -r rtl $(ARM_COPY)/
+	@for change in $(ARM_BAD)/*.patch; do patch -s -p1 -d $(ARM_COPY) < $$change || exit 1; done
+	@status=0; $(call arm_run,$(patsubst rtl/%,$(ARM_COPY)/rtl/%,$(TOP_SOURCES)),1,$(ARM_COPY)/arm.log) || status=$$?; \
+	verdict=$$($(call arm_verdict,$(ARM_COPY)/arm.log)); \
+	if [ "$$verdict" != missed ]; then \
+	  echo "check-arm-bad: exit status $$status, forced violation $$verdict, expected missed"; \
+	  grep -m 8 -E -A 1 '^(ERROR|FAIL|arm check)' $(ARM_COPY)/arm.log; exit 1; fi
+	@grep '^arm check: violation forced' $(ARM_COPY)/arm.log
+	@echo "check-arm-bad: the forced violation went unreported, failed as expected"
