@@ -128,7 +128,7 @@ include flow/handoff.mk
 # end if any step failed.
 SIGNOFF_LAYOUT := final-bank final-top final-top-reduced
 SIGNOFF_RUNS   := signoff-pfe_bank signoff-pfe_top signoff-pfe_top-reduced
-SIGNOFF_CHECKS := scan-check xcheck check-floorplan check-pins equiv equiv-reduced flat-timing flat-timing-reduced \
+SIGNOFF_CHECKS := scan-check xcheck check-arm check-floorplan check-pins equiv equiv-reduced flat-timing flat-timing-reduced \
                   port-clocks port-clocks-reduced check-slack
 
 .PHONY: signoff $(SIGNOFF_RUNS)

@@ -111,11 +111,12 @@ are those of the design review, sections 2 and 3.
 ==========================  ===================================================  ==================
 Run                         What it checks                                       Covers
 ==========================  ===================================================  ==================
-``workload``                CREDIT_INIT 31, round trip 190, boxes of 64 rows     DR-01, DR-15,
-                            of 32 lines, every line distinct; requests per       DR-20, DR-24,
+``workload``                round trip 190; boxes of 64 rows of 32 lines at      DR-01, DR-15,
+                            CREDIT_INIT 31, every line distinct, requests per    DR-20, DR-24,
                             1000 cycles in an 8,000-cycle window after a         DR-25; Interface,
-                            1,500-cycle warm-up, and each bank's mean            section 6
-                            occupancy (section 5)
+                            1,500-cycle warm-up; then 45,056 sequential lines    section 6
+                            at CREDIT_INIT 8 (section 5.1); each bank's mean
+                            occupancy
 ``registers``               reset values and access of every register; writes    DR-09, DR-23;
                             to read-only and unmapped addresses; requests for    Interface,
                             other engines passed on with the hop count less      sections 3.4, 4
@@ -156,12 +157,12 @@ Run                         What it checks                                      
                             under load, with at least 1,200 requests per 1000    section 5.4
                             cycles to the others; a credit return placed
                             around the first refusal of a slice in every bank
-                            and on each credit lane (section 4.2); four slices
-                            of one bank interleaved, bank by bank, so that
-                            every bid slot is granted; then a credit audit
+                            and on each credit lane (section 4.2); lines of
+                            many slices in every bank at once, so that every
+                            bid slot is granted; then a credit audit
                             (section 4.1)
 ``full``                    32 tiles busy with fills held (``desc_ready`` low,   DR-19;
-                            STATUS and DESC_COUNT read); lines of one bank       Interface,
+                            STATUS and DESC_COUNT read); lines of every bank     Interface,
                             until its entries are all in flight, and no          sections 5.1,
                             request more; a lookup in the cycle of the last      5.2 and 5.4
                             fill of every entry of every bank (section 4.3);
@@ -237,61 +238,73 @@ upwards. While the fill lands first, the sector is requested again for the
 second tile (Interface, section 5.4), and once the lookup is first it is
 not. The last offset at which the sector is requested again is the one at
 which fill and lookup meet, and the sweep fails unless both outcomes are
-seen for every row. Then 76 groups are requested with their fills held,
-which takes every entry of every bank, and each group is looked up by a
-further tile with the fills placed at those offsets. The entry rounds that
-follow find any entry that this left in use.
+seen for every row. Then ``ENTRIES`` groups are requested with their fills
+held, laid out as the two blocks of section 4.4, which takes every entry of
+every bank, and each group is looked up by a further tile with the fills
+placed at those offsets. The entry rounds that follow find any entry that
+this left in use.
 
 4.4 Entry rounds
 ----------------
 
-Each round of the ``full`` run sends 76 distinct lines to each bank with the
-fills paused, which must give exactly 76 entries in flight in every bank.
-CREDIT_INIT is 4 and the credit returns are held until every line has been
-walked, so each slice must take exactly 4 requests in that time and the
-other lines wait in the slice queues. The lines of a bank lie on four
-slices, 19 to a slice, at line strides that keep the bank and the slice
-(532,480 lines) or keep the bank and change the slice (768 lines). Walked
-rows first, both lanes of most cycles carry lines of one bank and one slice,
-so both enqueue to one slice queue in one cycle. Walked columns first, the
-lanes carry two slices of one bank. In the third and fourth rounds half of
-the lines are walked at half the row stride, which alternates between banks
-``b`` and ``b+3`` on one slice, so that one lane alone enqueues in each of
-these banks. The first tile of a line names sector 0 in the first round,
-sector 2 in the second, sectors 1 to 3 in the third and the whole line in
-the fourth. In the first two rounds a second tile then adds the next sector
-to every line at another priority. Each line must have exactly one first
-request with the first tile's sectors at its policy, and one second request
-with the added sector alone and the higher of the two policies, whose fill
-tag names the other request of the first request's entry. The fills are
-released one a cycle on lane 0 in the first round, on lane 1 in the second
-and on random lanes in the last two. Because each round must find every
-entry free again, an entry that a fill on either lane failed to free is
-found by the round after it.
+Each round of the ``full`` run sends ``ENTRIES`` distinct lines to each bank
+with the fills paused, which must give exactly ``ENTRIES`` entries in flight
+in every bank. CREDIT_INIT is 4 and the credit returns are held until every
+line has been walked, so each slice must take exactly 4 requests in that time
+and the other lines wait in the slice queues. The lines come in groups of six
+adjacent lines from a multiple of 8 lines. Such lines differ only in the
+address bits that the bank hash adds unshifted, so a group puts one line in
+each bank whatever the bank hash. A round has two blocks of groups in two
+columns and ``ENTRIES / 4`` rows (19 at 76 entries), and where ``ENTRIES`` is
+not a multiple of 4 the first block takes one row more. The rows lie 266,240
+lines (2^12 + 2^18) apart, which keeps the slice of each line of a group, and
+the columns 768 lines apart, which changes it, so a round uses 12 slices. The
+walk order changes from round to round: the lines of a group first (the two
+lanes of a cycle carry two banks and two slices), the rows first (the lanes
+carry one slice), the columns first, and the rows and then the columns. The
+testbench first counts each round's lines in each bank with the bank hash.
+The first tile of a line names sector 0 in the first round, sector 2 in the
+second, sectors 1 to 3 in the third and the whole line in the fourth. In the
+first two rounds a second tile then adds the next sector to every line at
+another priority, walking the lines in the other order. Each line must have
+exactly one first request with the first tile's sectors at its policy, and
+one second request with the added sector alone and the higher of the two
+policies, whose fill tag names the other request of the first request's
+entry. The fills are released one a cycle on lane 0 in the first round, on
+lane 1 in the second and on random lanes in the last two. Because each round
+must find every entry free again, an entry that a fill on either lane failed
+to free is found by the round after it.
 
 4.5 Two lookups of one tile
 ---------------------------
 
-The last part of the ``full`` run walks 76 groups laid out as in section
-4.3 with two tiles of 38 groups. Each tile names sector 0 of every line and
-then, 228 lines later, sector 1. By then the first request of a line has
-normally left, so the second lookup opens the entry's second request for
-the tile that already holds the entry. A line must end with one request holding both
-sectors or two requests with sector 0 and then sector 1 alone, and the run
-prints how many took two. The fills of the first requests land first, and
-the tile must not retire before the second ones.
+The last part of the ``full`` run walks the ``ENTRIES`` groups of section 4.3
+with two tiles, one a block. Each tile names sector 0 of every line of its
+block and then, a whole block later (228 lines at 76 entries), sector 1. By
+then the first request of a line has normally left, so the second lookup
+opens the entry's second request for the tile that already holds the entry.
+A line must end with one request holding both sectors or two requests with
+sector 0 and then sector 1 alone, and the run prints how many took two. The
+fills of the first requests land first, and the tile must not retire before
+the second ones.
 
 5. Throughput figures
 =====================
 
-The ``workload`` run prints the lines below, which the sign-off limits read.
-A line of a distinct box gives exactly one request, so requests at the
-``req_`` pins count lines.
+The ``workload`` run has two phases, with every fill returned exactly 190
+cycles after the edge that sampled its request and every credit 24 cycles
+after it. A line of a distinct box gives exactly one request, so requests at
+the ``req_`` pins count lines. The first phase walks boxes of 64 rows of 32
+lines at CREDIT_INIT 31 and counts the requests in an 8,000-cycle window
+after a 1,500-cycle warm-up. This window also gives the activity for power.
+The second phase walks sequential lines (section 5.1). The run prints the
+lines below, which the sign-off limits read.
 
 ========================  =====================================================
 Line                      Value
 ========================  =====================================================
-``lines_per_kcycle``      requests per 1000 cycles in the window
+``lines_per_kcycle``      the lesser of the two phases' requests per 1000
+                          cycles
 ``entries_per_bank``      ``ENTRIES`` of the package
 ``round_trip_cycles``     cycles from a request at ``req_`` to its fill at
                           ``fill_``, measured in the model
@@ -301,38 +314,79 @@ Line                      Value
 ========================  =====================================================
 
 The run fails when ``lines_per_kcycle`` is more than 5 below
-``1000 * min(2, 6 * ENTRIES / 190)``. It also prints each bank's mean
-number of requests in flight, taken from the fill tags.
+``1000 * min(2, 6 * ENTRIES / 190)``. It also prints the rate of each phase
+and each bank's mean number of requests in flight, taken from the fill tags,
+and for the second phase the most entries of each bank with a request in
+flight.
+
+5.1 Sequential lines
+--------------------
+
+The second phase walks every sector of 45,056 consecutive lines at
+CREDIT_INIT 8, its reset value. It queues one descriptor with a base aligned
+to 64 KiB, ``box0`` of 65,535 bytes, 40 rows at a stride of 65,536 bytes and
+policy 3 (20,480 lines), then 24 descriptors of 16 rows of 8,192 bytes at a
+pitch of 8,192 bytes (1,024 lines each), back to back. About 440 lines are in
+flight at a time. The bank hash of the interface gives no bank more than 78
+of any 440 consecutive lines. The original hash gave one bank up to 84, so at
+76 entries that bank ran out of entries before the six together did, which
+this phase shows (section 6). The rate is taken at the ``req_`` pins from the
+edge of the phase's 1,500th request to the edge of its 600th request before
+the last. The phase fails unless every line gives exactly one request.
 
 6. Results
 ==========
 
 All runs were made with the RTL at 76 entries a bank, built with Verilator
-5.046 (``--binary --timing``) and the kit's model of the clock-gate cell, by
-the sign-off bench check. Their results are listed below. The wall times
-are for one core of the build machine.
+5.046 (``--timing``) and the kit's model of the clock-gate cell, by the
+sign-off bench check (``--only lock,design,bench``). Their results are listed
+below. The wall times are for one core of the build machine, with four runs
+at a time beside other jobs.
 
 ===============================  ========  ======  =========
 Run                              Cycles    Result  Wall time
 ===============================  ========  ======  =========
-``workload``                     13,029    pass    4.1 s
-``registers``                    6,642     pass    2.0 s
-``shapes``                       1,852     pass    0.6 s
-``overlap``                      11,592    pass    3.4 s
-``third_tile``                   3,609     pass    1.1 s
-``merges``                       8,382     pass    2.3 s
-``chains``                       4,844     pass    1.4 s
-``starve``                       12,903    pass    3.7 s
-``full``                         12,701    pass    3.8 s
-``resets``                       10,962    pass    3.2 s
-``random +seed=1``               8,121     pass    2.6 s
-``random +seed=2 +resets=1``     7,567     pass    2.3 s
+``workload``                     35,920    pass    6.9 s
+``registers``                    6,642     pass    1.1 s
+``shapes``                       1,861     pass    0.5 s
+``overlap``                      11,592    pass    2.3 s
+``third_tile``                   3,609     pass    0.8 s
+``merges``                       8,382     pass    1.4 s
+``chains``                       4,844     pass    1.0 s
+``starve``                       12,466    pass    2.2 s
+``full``                         11,626    pass    2.1 s
+``resets``                       10,995    pass    2.2 s
+``random +seed=1``               7,500     pass    1.4 s
+``random +seed=2 +resets=1``     6,516     pass    1.5 s
 ===============================  ========  ======  =========
 
-The twelve runs take 102,204 cycles and 30.2 s together. The workload gave
-1999.9 lines per 1000 cycles against a bound of 2000, a round trip of 190
-cycles, and a mean of 63.1 to 63.8 requests in flight in each bank. With
-five slices starved, the others took 1845 requests per 1000 cycles. The
+The twelve runs take 121,953 cycles and 23.3 s together. Over several runs
+of the bench checks of both levels they took 22 to 32 s, and in the coverage
+checks, whose build is slower, 27 to 40 s, as the load of the machine
+varied, against the 40 s that the sign-off command asks of all runs
+together. The sequential phase adds about 23,000 cycles and 5 s.
+
+The workload's figures are listed below for the built design and for copies
+in which only ``ENTRIES`` or the bank hash was changed, with the testbench's
+hash set to match. The original hash is ``(a + (a >> 3) + (a >> 7) + (a >>
+12)) mod 6``. The runs at 76 entries and at 80 entries are the sign-off bench
+check's, and the others were made with the same Verilator build outside it.
+The bound is 2000 in every case.
+
+=========  =======  ==========  ================  ====================  ========
+Bank hash  ENTRIES  Boxes       Sequential lines  ``lines_per_kcycle``  Workload
+=========  =======  ==========  ================  ====================  ========
+built      76       2000.0      2000.0            2000.0                pass
+built      74       1977.6      1999.8            1977.6                fail
+original   76       1999.9      1989.0            1989.0                fail
+original   78       2000.0      1994.4            1994.4                fail
+original   80       2000.0      1999.1            1999.1                pass
+=========  =======  ==========  ================  ====================  ========
+
+At 76 entries the round trip was 190 cycles, each bank held a mean of 63.3
+or 63.4 requests in flight in both phases, and on the sequential lines at most
+68 entries of a bank had a request in flight. With five slices starved, the
+others took 1845 requests per 1000 cycles. The
 sweep of section 4.2 found the first delayed credit return at offset 14 in
 every bank and on both credit lanes, with the first request 27 cycles after
 the acceptance when the return came early. The sweep of section 4.3 found
@@ -351,13 +405,16 @@ core reset starts must still be answered, which ``resets`` checks.
 6.1 Mutants
 -----------
 
-The sign-off mutant check was run with these twelve runs on the RTL above.
-It caught 26 of the 30 mutants drawn over all modules, where 26 are needed,
-and 18 of the 20 drawn in control logic, where 14 are needed. Two of the
-caught mutants stop the walker and were found by the hang of ``shapes``.
-A credit return on lane 1 ignored by the bid slots of ``u_bank2`` is caught
-by the sweep of section 4.2 at offset 14. The six survivors are listed
-below with the reason that the ports do not show them.
+The sign-off mutant check was run with these twelve runs on the RTL above,
+in 724 s with four jobs. It caught 26 of the 30 mutants drawn over all
+modules, where 26 are needed, and 18 of the 20 drawn in control logic, where
+14 are needed. Two of the caught mutants stop the walker and were found by
+the hang of ``shapes``. A credit return on lane 1 ignored by the bid slots of
+``u_bank2`` is caught by the sweep of section 4.2 at offset 14. A link of one
+slice-queue entry of ``u_bank3`` written without a lane 1 enqueue, and a lost
+compare of the two lanes' slices, are caught by the entry rounds of ``full``.
+The six survivors are listed below with the reason that the ports do not show
+them.
 
 =========================================  ==================================================
 Mutant                                     Reason
@@ -366,7 +423,7 @@ Mutant                                     Reason
 while the FIFO pops (bank 3)               changes only throughput where one bank backs up
 first stage of the ring node's core        only a request sampled at the third ring edge after
 reset synchronizer without ring reset      a ring reset is answered otherwise, and no such
-                                           packet is sent (section 7)
+                                           packet is sent (section 8)
 request state bit of an opened request     the bit already holds the forced value whenever
 kept (bank 1, entry 34)                    the request is opened
 request 0 state bit set when a request     request 0 is then queued, locked or issued, and
@@ -378,7 +435,46 @@ every join also joins entry 49 (bank 0)    a locked request becomes issued early
                                            entry treats alike
 =========================================  ==================================================
 
-7. Limits
+7. Arming of the bank's checks
+==============================
+
+The bank's immediate checks (issue, queues, chains and bidder) must be armed
+by the shortest legal core reset and by no power-up state. Because the
+top-level testbench may not reach inside the block, a bench of its own,
+``tb/pfe_reset_arm_tb.sv``, tests this in the simulator (``make check-arm``).
+The top starts from random two-state values with both reset pins high and
+the inputs idle for 40 cycles. ``rst_n`` is then held low for exactly 4
+``clk`` cycles and ``ring_rst_n`` for 4 ``ring_clk`` cycles. A tile of 24
+lines follows, with each credit and fill returned 30 cycles after its
+request, and must give 24 requests and one retire. Finally the issue check of
+``u_bank0`` (a request word formed only with a join) is forced false for one
+cycle. A run passes when the simulator reports that check after the forcing
+and no failure before it. The run is repeated for 16 seeds, each a different
+power-up state, in about 10 s.
+
+The bad case (``make check-arm-bad``) applies a patch from
+``tests/cases/arm_bad`` to a copy of the RTL, which restores the earlier
+arming after 8 consecutive cycles of reset in the four checked units. A reset
+of 4 cycles never reaches it, so the forced violation goes unreported and the
+bad case passes only when the bench fails in this way. Both targets run in
+CI. The results are listed below.
+
+==============================================  ===================================
+Case                                            Result
+==============================================  ===================================
+``check-arm``, RTL as built                     16 of 16 seeds pass
+``check-arm-bad``, arming after 8 cycles        forced violation unreported, fails
+                                                as expected
+copy armed by any reset, power-up pulses        seeds 6, 9 and 11 of 1 to 16 report
+included (trial, not in CI)                     failures before the forcing
+==============================================  ===================================
+
+The trial shows the limit of the power-up part. A reset pulse that the
+power-up state sends through the reset pipeline also resets the bank, so an
+early arming is caught only where other logic, such as the arbiter, still
+holds power-up values. 7 of the first 30 seeds did so.
+
+8. Limits
 =========
 
 The testbench sees only the ports. A grant that is given twice is found only
@@ -390,8 +486,12 @@ not seen in a two-state simulation. Gate-level and four-state runs were not
 made with this testbench yet.
 
 The point at which a bank stops the walker is seen only as throughput, and
-throughput is measured only in ``workload``, where the lines are spread over
-the six banks. No ring packet is sent at the third ring edge after a ring
+throughput is measured only in ``workload``, on boxes and on sequential
+lines. Rows at other pitches, where the bank hash may crowd the lines into
+fewer banks, are not measured. The ``full`` run fills the banks with groups
+of six adjacent lines, one a bank, so there both lanes of a cycle reach one
+slice queue of one bank only where the bank hash puts two rows in one bank.
+No ring packet is sent at the third ring edge after a ring
 reset, because the interface gives the fourth as the first edge that
 accepts a transfer. The block answers a request sampled at the third edge
 with the in-reset bit set while the core is running, which the interface

@@ -540,11 +540,6 @@ package pfe_tb_bench_pkg;
       return first;
     endfunction
 
-    // base of bank b's block in an aligned region of 2^29 lines
-    function line_t bank_base(line_t region, int bank);
-      return find_line(bank, -1, region + (line_t'(bank) << 26));
-    endfunction
-
     // =========================================================================
     // Resets
     // =========================================================================

@@ -70,7 +70,8 @@ package pfe_tb_pkg;
 
   function automatic int bank_of(line_t line);
     longint unsigned a = longint'(line);
-    return int'((a + (a >> 3) + (a >> 7) + (a >> 12)) % 6);
+    return int'((a + (a >> 3) + 5 * (a >> 5) + 5 * (a >> 6) + (a >> 7) + (a >> 11) + (a >> 15) + (a >> 19) +
+                 (a >> 23)) % 6);
   endfunction
 
   function automatic int slice_of(line_t line);
@@ -88,15 +89,24 @@ package pfe_tb_pkg;
     return (tag / 2) % ENTRIES;
   endfunction
 
-  // Line strides that add a multiple of 6 to the bank hash, so they keep the
-  // bank. ROW_LINES adds 2 to the address fields [17:12] and [23:18] alike,
-  // which keeps the slice for up to 32 rows from a base with both fields 0.
-  // COLUMN_LINES adds 12 to the field [11:6], which moves the slice. It keeps
-  // the bank for up to 4 columns from a base whose bits [11:0] are below 1792.
-  localparam longint unsigned ROW_LINES    = 532480;
+  // Six adjacent lines from a multiple of 8 differ only in the address bits
+  // [2:0], which the bank hash adds unshifted, so such a group puts one line
+  // in each bank whatever the shifted terms give. Rows of groups at ROW_LINES
+  // (2^12 + 2^18) add 1 to the address fields [17:12] and [23:18] alike,
+  // which keeps each line's slice for up to 64 rows from a base with both
+  // fields equal. COLUMN_LINES adds 12 to the field [11:6], which moves the
+  // slice.
+  localparam longint unsigned ROW_LINES    = 266240;
   localparam longint unsigned COLUMN_LINES = 768;
   localparam longint unsigned ROW_BYTES    = ROW_LINES * 128;
   localparam longint unsigned COLUMN_BYTES = COLUMN_LINES * 128;
+
+  // Rows of the two blocks that hold ENTRIES lines of a bank in two columns
+  // each. The first block takes the odd row when ENTRIES is not a multiple
+  // of 4.
+  function automatic int block_rows(int block);
+    return (block == 0) ? (ENTRIES / 2 + 1) / 2 : ENTRIES / 4;
+  endfunction
 
   // first line at or above start with the given bank and slice (-1 for any)
   function automatic line_t find_line(int bank, int slice, line_t start);

@@ -25,12 +25,41 @@ package pfe_tb_tests_pkg;
     // ---------------------------------------------------------------------------
 
     task test_workload();
+      real boxes_rate;
+      real sequential_rate;
+      real rate;
+      real bound;
+
+      xbar.round_trip   = 190;
+      xbar.credit_delay = 24;
+      xbar.clear_trip();
+      workload_boxes(boxes_rate);
+      workload_sequential(sequential_rate);
+
+      // The goal reads the lesser of the two phases.
+      rate  = (sequential_rate < boxes_rate) ? sequential_rate : boxes_rate;
+      bound = 1000.0 * ((6.0 * ENTRIES / 190.0 < 2.0) ? 6.0 * ENTRIES / 190.0 : 2.0);
+      $display("workload: boxes %0.1f lines per 1000 cycles", boxes_rate);
+      $display("workload: sequential lines %0.1f lines per 1000 cycles", sequential_rate);
+      $display("FIGURE lines_per_kcycle %0.1f", rate);
+      $display("FIGURE entries_per_bank %0d", ENTRIES);
+      if (xbar.trip_min == xbar.trip_max)
+        $display("FIGURE round_trip_cycles %0d", xbar.trip_max);
+      else
+        $display("FIGURE round_trip_cycles %0.1f", real'(xbar.trip_sum) / real'(xbar.trip_count));
+      if (rate < bound - 5.0)
+        fail($sformatf("workload: %0.1f lines per 1000 cycles, bound %0.1f", rate, bound));
+      finish_run();
+    endtask
+
+    // Boxes of 64 rows of 32 lines (4 KB rows, 8 KB apart, in four planes),
+    // every line distinct, enough to outlast the window. The window gives
+    // the activity for power.
+    task workload_boxes(output real rate);
       int     warm_up = 1500;
       int     window  = 8000;
       int     descriptors;
       longint first_request;
-      real    rate;
-      real    bound;
       real    occupancy;
       line_t  base;
 
@@ -38,12 +67,6 @@ package pfe_tb_tests_pkg;
       void'($value$plusargs("window=%d", window));
 
       set_credit_init(31);
-      xbar.round_trip   = 190;
-      xbar.credit_delay = 24;
-      xbar.clear_trip();
-
-      // Boxes of 64 rows of 32 lines (4 KB rows, 8 KB apart, in four planes),
-      // every line distinct, enough to outlast the window.
       descriptors = (2 * (warm_up + window + 1000)) / 2048 + 2;
       base = fresh_lines(descriptors * 4096);
       for (int k = 0; k < descriptors; k++)
@@ -66,23 +89,74 @@ package pfe_tb_tests_pkg;
       window_on = 1'b0;
       $display("FIGURE window_end_ns %0.1f", time_ns);
 
-      rate  = 1000.0 * real'(window_requests) / real'(window_cycles);
-      bound = 1000.0 * ((6.0 * ENTRIES / 190.0 < 2.0) ? 6.0 * ENTRIES / 190.0 : 2.0);
-      $display("workload: %0d requests in %0d cycles, round trip %0d to %0d cycles",
+      rate = 1000.0 * real'(window_requests) / real'(window_cycles);
+      $display("workload: boxes, %0d requests in %0d cycles, round trip %0d to %0d cycles",
                window_requests, window_cycles, xbar.trip_min, xbar.trip_max);
       for (int b = 0; b < BANKS; b++) begin
         occupancy = real'(occupancy_sum[b]) / real'(window_cycles);
-        $display("workload: bank %0d mean occupancy %0.1f requests in flight", b, occupancy);
+        $display("workload: boxes, bank %0d mean occupancy %0.1f requests in flight", b, occupancy);
       end
-      $display("FIGURE lines_per_kcycle %0.1f", rate);
-      $display("FIGURE entries_per_bank %0d", ENTRIES);
-      if (xbar.trip_min == xbar.trip_max)
-        $display("FIGURE round_trip_cycles %0d", xbar.trip_max);
-      else
-        $display("FIGURE round_trip_cycles %0.1f", real'(xbar.trip_sum) / real'(xbar.trip_count));
-      if (rate < bound - 5.0)
-        fail($sformatf("workload: %0.1f lines per 1000 cycles, bound %0.1f", rate, bound));
-      finish_run();
+    endtask
+
+    // Sequential lines at the reset count of credits: one box of 40 rows of
+    // 64 KB at a 64 KB pitch, then 24 boxes of 16 rows of 8 KB at an 8 KB
+    // pitch, back to back, every sector of 45,056 consecutive lines. A bank
+    // hash that gives one bank much more than a sixth of the lines in flight
+    // lets that bank run out of entries, which this phase shows. The rate is
+    // taken from the 1,500th request of the phase to the 600th before its
+    // last.
+    task workload_sequential(output real rate);
+      int              warm_up = 1500;
+      int              tail    = 600;
+      line_t           base;
+      bit [DESC_W-1:0] d;
+      bit [3:0]        lines [line_t];
+      longint          requests_before;
+      longint          total;
+      longint          start_cycle;
+      longint          start_count;
+      longint          end_cycle;
+      longint          end_count;
+
+      set_credit_init(CREDIT_RESET);
+      base = aligned_lines(16);
+      d = make_desc({base, 7'd0}, 65535, 40, 65536, .policy(3));
+      walk_desc(d, lines);
+      push(d);
+      for (int k = 0; k < 24; k++) begin
+        d = make_desc({base, 7'd0} + 48'(40 * 65536) + 48'(k) * 48'(16 * 8192), 8192, 16, 8192, .policy(k % 8));
+        walk_desc(d, lines);
+        push(d);
+      end
+      foreach (xbar.bank_entries_max[b])
+        xbar.bank_entries_max[b] = 0;
+
+      // Each line is distinct and whole, so it gives one request.
+      total           = lines.num();
+      requests_before = xbar.requests;
+      while (xbar.requests - requests_before < warm_up)
+        @(negedge bus.clk);
+      start_cycle   = cycle;
+      start_count   = xbar.requests - requests_before;
+      window_cycles = 0;
+      foreach (occupancy_sum[b])
+        occupancy_sum[b] = 0;
+      window_on = 1'b1;
+      while (xbar.requests - requests_before < total - tail)
+        @(negedge bus.clk);
+      window_on = 1'b0;
+      end_cycle = cycle;
+      end_count = xbar.requests - requests_before;
+      drain();
+
+      rate = 1000.0 * real'(end_count - start_count) / real'(end_cycle - start_cycle);
+      if (xbar.requests - requests_before != total)
+        fail($sformatf("workload: %0d requests for %0d sequential lines", xbar.requests - requests_before, total));
+      $display("workload: sequential lines, %0d requests, %0d in cycles %0d to %0d, round trip %0d to %0d cycles",
+               total, end_count - start_count, start_cycle, end_cycle, xbar.trip_min, xbar.trip_max);
+      for (int b = 0; b < BANKS; b++)
+        $display("workload: sequential lines, bank %0d mean occupancy %0.1f requests in flight, most entries %0d",
+                 b, real'(occupancy_sum[b]) / real'(window_cycles), xbar.bank_entries_max[b]);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -712,17 +786,16 @@ package pfe_tb_tests_pkg;
       end
       xbar.lane_swap = 1'b0;
 
-      // Four slices of one bank, interleaved, keep all four bid slots of the
-      // bank filled, so every slot of every bank is granted. Every slice must
-      // still hold exactly the loaded count afterwards.
+      // Rows of groups of six lines in four columns give every bank lines of
+      // many slices at once, which keeps all four bid slots of every bank
+      // filled, so every slot is granted. Every slice must still hold exactly
+      // the loaded count afterwards.
       set_credit_init(CREDIT_RESET);
       xbar.round_trip   = 30;
       xbar.credit_delay = 4;
-      base = aligned_lines(29);
-      for (int b = 0; b < BANKS; b++) begin
-        send(make_desc({bank_base(base, b), 7'd0}, 32, 4, COLUMN_BYTES, 12, ROW_BYTES, .policy(b)), tag);
-        wait_retired(tag, 2000);
-      end
+      base = aligned_lines(24);
+      send(make_desc({base, 7'd0}, 32, 6, 128, 4, COLUMN_BYTES, 12, ROW_BYTES), tag);
+      wait_retired(tag, 2000);
       credit_audit();
       finish_run();
     endtask
@@ -807,7 +880,7 @@ package pfe_tb_tests_pkg;
         start_requests[s] = xbar.slice_requests[s];
         xbar.hold_slice[s] = 1'b1;
       end
-      base = aligned_lines(29);
+      base = aligned_lines(30);
       push(make_desc({base, 7'd0}, 32, SLICES, 128, xbar.credit_init + 1, ROW_BYTES));
       wait_quiet(4000);
       foreach (start_requests[s]) begin
@@ -841,6 +914,7 @@ package pfe_tb_tests_pkg;
     endtask
 
     task test_full();
+      line_t  base;
       line_t  first;
       line_t  line;
       int     status;
@@ -870,24 +944,25 @@ package pfe_tb_tests_pkg;
       xbar.fill_pause = 1'b0;
       drain();
 
-      // Columns of lines 6 x 4096 lines apart, which keeps every term of
-      // the bank hash the same modulo 6, so all lines go to one bank. With
-      // the fills held the bank's entries fill and its requests stop there.
+      // Rows of groups of six lines, one line in each bank, until the entries
+      // of every bank are all in flight with the fills held. The rows hold
+      // half as many lines again as the banks have entries.
       xbar.fill_pause = 1'b1;
       requests_before = request_count;
-      for (int i = 0; i < 3; i++) begin
-        first = find_line(0, -1, fresh_lines(64));
-        push(make_desc({first, 7'd0}, 128, 40, 48'(6 * 4096 * 128), .policy(i)));
-      end
+      base = aligned_lines(24);
+      for (int i = 0; i < 3; i++)
+        push(make_desc({base + line_t'(8 * ENTRIES * i), 7'd0}, 768, ENTRIES / 2, 1024, .policy(i)));
       wait_quiet(3000);
-      if (xbar.bank_entries[0] != ENTRIES)
-        fail($sformatf("full: bank 0 has %0d entries in flight, expected all %0d", xbar.bank_entries[0], ENTRIES));
-      if (request_count - requests_before != ENTRIES)
-        fail($sformatf("full: %0d requests with every fill held, expected %0d", request_count - requests_before, ENTRIES));
+      for (int b = 0; b < BANKS; b++)
+        if (xbar.bank_entries[b] != ENTRIES)
+          fail($sformatf("full: bank %0d has %0d entries in flight, expected all %0d", b, xbar.bank_entries[b], ENTRIES));
+      if (request_count - requests_before != BANKS * ENTRIES)
+        fail($sformatf("full: %0d requests with every fill held, expected %0d", request_count - requests_before,
+                       BANKS * ENTRIES));
       reg_read(REG_STATUS, status);
       if (status[1] != 1'b0)
-        fail($sformatf("full: STATUS %06h with a full bank", status));
-      $display("full: bank 0 holds %0d entries, %0d tiles outstanding, %0d descriptors waiting",
+        fail($sformatf("full: STATUS %06h with full banks", status));
+      $display("full: every bank holds %0d entries, %0d tiles outstanding, %0d descriptors waiting",
                xbar.bank_entries[0], board.outstanding(), desc_queue.size());
       xbar.fill_pause = 1'b0;
       drain();
@@ -911,10 +986,11 @@ package pfe_tb_tests_pkg;
     endtask
 
     // Every line of every bank looked up twice by one tile, for sector 0 and
-    // 228 lines later for sector 1, by which time the first request has
-    // mostly left. The tile must wait for both requests of each line, and
-    // the fills of the first requests land well before those of the second.
-    // The lines are the groups of six used for the fill meeting a lookup.
+    // a whole block later (12 lines a row) for sector 1, by which time the
+    // first request has mostly left. The tile must wait for both requests of
+    // each line, and the fills of the first requests land well before those
+    // of the second. The lines are the groups of six used for the fill
+    // meeting a lookup.
     task twice_round();
       line_t           base = aligned_lines(29);
       bit [3:0]        lines [line_t];
@@ -924,8 +1000,8 @@ package pfe_tb_tests_pkg;
       set_credit_init(31);
       xbar.fill_pause = 1'b1;
       for (int k = 0; k < 2; k++) begin
-        d = make_desc({base + (line_t'(k) << 24), 7'd0}, 32, 6, 128, 19, ROW_BYTES, 2, COLUMN_BYTES, 2, 32,
-                      .policy(k + 3));
+        d = make_desc({base + (line_t'(k) << 24), 7'd0}, 32, 6, 128, block_rows(k), ROW_BYTES, 2, COLUMN_BYTES,
+                      2, 32, .policy(k + 3));
         walk_desc(d, lines);
         push(d);
       end
@@ -949,8 +1025,8 @@ package pfe_tb_tests_pkg;
     // lands the held fills of a group 1 to 40 cycles after such a tile is
     // accepted, one row a cycle. For each row the latest fill whose sector
     // is still requested again for the tile is the fill that meets the
-    // lookup. Then 76 groups fill every entry of every bank, and each group
-    // is looked up again with its fills placed at those offsets.
+    // lookup. Then ENTRIES groups fill every entry of every bank, and each
+    // group is looked up again with its fills placed at those offsets.
     task fill_meets_lookup();
       line_t           base  = aligned_lines(29);
       line_t           probe = base + (line_t'(1) << 25);
@@ -971,7 +1047,7 @@ package pfe_tb_tests_pkg;
         passed[k] = 1'b0;
       end
       for (int offset = 1; offset <= 40 && passed.sum() with (int'(item)) < 6; offset++) begin
-        group = probe + line_t'(offset) * line_t'(ROW_LINES);
+        group = probe + line_t'(offset) * 4096;
         for (int k = 0; k < 6; k++)
           xbar.hold_line[group + line_t'(k)] = 1'b1;
         send(make_desc({group, 7'd0}, 32, 6, 128, .policy(1)), tag_a);
@@ -1003,7 +1079,8 @@ package pfe_tb_tests_pkg;
       // every entry of every bank
       requests_before = xbar.requests;
       for (int k = 0; k < 2; k++) begin
-        d = make_desc({base + (line_t'(k) << 24), 7'd0}, 32, 6, 128, 19, ROW_BYTES, 2, COLUMN_BYTES, .policy(2));
+        d = make_desc({base + (line_t'(k) << 24), 7'd0}, 32, 6, 128, block_rows(k), ROW_BYTES, 2, COLUMN_BYTES,
+                      .policy(2));
         walk_desc(d, lines);
         foreach (lines[l])
           xbar.hold_line[l] = 1'b1;
@@ -1016,7 +1093,7 @@ package pfe_tb_tests_pkg;
           fail($sformatf("full: bank %0d has %0d entries in flight, expected %0d", b, xbar.bank_entries[b], ENTRIES));
       for (int k = 0; k < 2; k++)
         for (int c = 0; c < 2; c++)
-          for (int r = 0; r < 19; r++) begin
+          for (int r = 0; r < block_rows(k); r++) begin
             group = base + (line_t'(k) << 24) + line_t'(c) * line_t'(COLUMN_LINES) + line_t'(r) * line_t'(ROW_LINES);
             send(make_desc({group, 7'd0}, 32, 6, 128, .policy(6)), tag_b);
             wait_accepted(tag_b);
@@ -1031,40 +1108,29 @@ package pfe_tb_tests_pkg;
       $display("full: %0d of %0d lines requested again for a tile that met their fill", again, lines.num());
     endtask
 
-    // Two blocks of 38 lines in each bank, on two slices each, as 19 rows of
-    // one slice in two columns. Walked rows first, both lanes of a cycle
-    // mostly carry one bank and one slice, and columns first they carry two
-    // slices of one bank.
-    function bit [DESC_W-1:0] bank_block(line_t base, bit rows_first, int first, int count, int policy);
-      if (rows_first)
-        return make_desc({base, 7'd0} + 48'(32 * first), 32 * count, 19, ROW_BYTES, 2, COLUMN_BYTES, .policy(policy));
-      return make_desc({base, 7'd0} + 48'(32 * first), 32 * count, 2, COLUMN_BYTES, 19, ROW_BYTES, .policy(policy));
-    endfunction
-
-    // The descriptors of one round, 76 lines in every bank. Patterns 0 and 1
-    // walk two blocks a bank rows or columns first. Patterns 2 and 3 walk one
-    // block a bank rows first, then rows at half the row stride, which
-    // alternate between banks b and b+3 on one slice, so that one lane alone
-    // enqueues in each bank. Pattern 2 starts these rows in banks 0 to 2 and
-    // pattern 3 in banks 3 to 5.
-    task round_descs(line_t region, int pattern, int first, int count, int policy, ref bit [DESC_W-1:0] descs [$]);
-      line_t base;
+    // The descriptors of one round: two blocks of rows of groups of six lines
+    // in two columns, which give every bank exactly ENTRIES lines. The
+    // pattern sets the walk order. Pattern 0 takes the lines of a group first,
+    // so the two lanes of a cycle carry two banks and two slices. Pattern 1
+    // takes the rows first, so the lanes carry one slice. Pattern 2 takes the
+    // columns first, and pattern 3 the rows and then the columns.
+    function void round_descs(line_t region, int pattern, int first, int count, int policy,
+                              ref bit [DESC_W-1:0] descs [$]);
+      longint unsigned address;
+      int              rows;
       descs.delete();
-      for (int b = 0; b < BANKS; b++) begin
-        base = bank_base(region, b);
-        if (pattern < 2)
-          for (int k = 0; k < 2; k++)
-            descs.push_back(bank_block(base + (line_t'(k) << 24), pattern == 0, first, count, policy));
-        else
-          descs.push_back(bank_block(base, 1'b1, first, count, policy));
+      for (int k = 0; k < 2; k++) begin
+        address = {region + (line_t'(k) << 24), 7'd0} + 48'(32 * first);
+        rows    = block_rows(k);
+        case (pattern)
+          0: descs.push_back(make_desc(address, 32 * count, 6, 128, rows, ROW_BYTES, 2, COLUMN_BYTES, .policy(policy)));
+          1: descs.push_back(make_desc(address, 32 * count, rows, ROW_BYTES, 6, 128, 2, COLUMN_BYTES, .policy(policy)));
+          2: descs.push_back(make_desc(address, 32 * count, 2, COLUMN_BYTES, 6, 128, rows, ROW_BYTES, .policy(policy)));
+          default:
+            descs.push_back(make_desc(address, 32 * count, rows, ROW_BYTES, 2, COLUMN_BYTES, 6, 128, .policy(policy)));
+        endcase
       end
-      if (pattern >= 2)
-        for (int b = 0; b < BANKS / 2; b++) begin
-          base = bank_base(region, b + 3 * (pattern - 2)) + (line_t'(1) << 24) + (line_t'(1) << 30);
-          descs.push_back(make_desc({base, 7'd0} + 48'(32 * first), 32 * count, 38, ROW_BYTES / 2, 2, COLUMN_BYTES,
-                                    .policy(policy)));
-        end
-    endtask
+    endfunction
 
     // One round: every entry of every bank is allocated with the fills held.
     // With four credits a slice and the returns held, all but the first four
@@ -1075,7 +1141,7 @@ package pfe_tb_tests_pkg;
     // every entry its second request. The fills are then released on the
     // given lane.
     task entry_round(int round, int fill_lane, int pattern, int first, int count, bit second_tile);
-      line_t           region = aligned_lines(31);
+      line_t           region = aligned_lines(25);
       bit [3:0]        lines [line_t];
       int              first_tag [line_t];
       int              policy_first  = (3 * round + 1) % 8;
@@ -1085,6 +1151,7 @@ package pfe_tb_tests_pkg;
       bit [3:0]        second_mask = 4'b0001 << ((first + count) % 4);
       bit [DESC_W-1:0] descs [$];
       bit              slices [int];
+      int              bank_lines [BANKS];
       longint          requests_before;
       string           what;
 
@@ -1098,6 +1165,15 @@ package pfe_tb_tests_pkg;
       end
       if (lines.num() != BANKS * ENTRIES)
         fail($sformatf("bench: entry round covers %0d lines", lines.num()));
+
+      // Each group of six lines must fall in the six banks.
+      foreach (bank_lines[b])
+        bank_lines[b] = 0;
+      foreach (lines[l])
+        bank_lines[bank_of(l)]++;
+      foreach (bank_lines[b])
+        if (bank_lines[b] != ENTRIES)
+          fail($sformatf("bench: entry round puts %0d lines in bank %0d, expected %0d", bank_lines[b], b, ENTRIES));
       slices.delete();
       foreach (lines[l])
         slices[slice_of(l)] = 1'b1;
