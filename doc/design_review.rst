@@ -14,7 +14,8 @@ any design work, by reviewers who had no part in the plan. They worked
 concrete cases through it and kept only faults that they could show with a
 failing case. The plan was then fixed. A second reading of the plan gave the
 cases DR-12 to DR-17, and the changed plan was reviewed again in the same way
-(section 3). Sections 4 and 5 cover the later changes of the floorplan.
+(section 3). Sections 4 and 5 cover the later changes of the floorplan, and
+section 7 the change of the bank hash.
 
 2. Findings
 ===========
@@ -209,7 +210,7 @@ that the reviewer showed, and what was done.
        cycle.
      - serious
      - The bank hash sums shifted copies of the address, which spreads every
-       row pitch from 1 to 199 lines with no bank above 26% of the lines
+       row pitch from 1 to 199 lines with no bank above 27% of the lines
        (interface, section 3.3).
      - reference model's walk; run ``workload``
    * - DR-21
@@ -555,3 +556,92 @@ pin counts of every edge, the M8 strap width against its rule, the entry
 count, the scan chain lengths and the grant-to-bid latency. It did not
 check wire delays at SS, the clock insertion and its variation, the ring
 clock's hold or the voltage at which the drop is judged.
+
+7. Review of the entry count and the bank hash
+==============================================
+
+With the first bank hash, ``(a + (a >> 3) + (a >> 7) + (a >> 12)) mod 6``,
+sequential lines ran at 1987 lines per 1000 cycles at a 190-cycle round trip,
+against the goal of 1995, because one bank took up to 84 of 444 consecutive
+lines. Three changes of the plan were reviewed in turn, each by a reviewer
+who had no part in it and read the requirements, the plan and the change.
+The first raised ``ENTRIES`` to 80, the second and third changed the bank
+hash. The table lists the faults that the reviewers showed. Rates are lines
+per 1000 cycles in the reference model at 76 entries and a 190-cycle round
+trip unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-50
+     - At 80 entries the bank starts at 68.3% utilization in the locked
+       outline against the specified 62%, and 62% needs 17,745 um2 of die
+       against the locked 16,500.
+     - serious
+     - 80 entries withdrawn. ``ENTRIES`` stays 76 and the bank hash changes
+       (DR-52, DR-54).
+     - bank global route at 80 entries, 21 to 37 ps short (trial runs)
+   * - DR-51
+     - The first hash puts every row at a pitch of 2^m lines, m of 13 or
+       more, in one bank: one-line rows at 1 MiB run at 350.
+     - serious
+     - The final hash uses all six banks up to 2^23 lines (interface,
+       section 3.3); one-line rows at 1 MiB to 8 MiB run at 1871 to 2000
+       against 350 with the first hash.
+     - reference model sweep of named pitches
+   * - DR-52
+     - The second hash, ``(a + (a >> 3) + 2 * (a >> 5) + 5 * (a >> 11)) mod 6``,
+       cancels ``a >> 3`` against ``2 * (a >> 5)`` mod 3, so one-line rows
+       at 384 B to 3 KiB run at about 1,420 against about 2,000 before.
+     - serious
+     - Replaced by the third and final hash (DR-54).
+     - reference model sweep of pitches 1 to 199 lines
+   * - DR-53
+     - The entries study's shapes held no sequential lines and no rows of
+       one or two lines at three times a power of two, and its rule judged
+       the mix alone.
+     - moderate
+     - The study adds sequential lines to its shapes and mix and chooses
+       the smallest even count at which the mix and every shape reach 1995
+       (run record "Entries study"). Pitches of three times a power of two
+       are judged in the named-pitch sweep.
+     - ``make model`` entries study
+   * - DR-54
+     - The third hash, with terms up to ``a >> 16`` only, leaves the mod-3
+       part fixed for 85 to 170 rows at pitches of 3 x 2^k lines from
+       12 KiB to 192 KiB: one-line rows at 48 KiB run at 766 and at 96 KiB
+       at 514.
+     - serious
+     - The final hash adds terms every four bits up to ``a >> 23``. Over
+       rows of 1, 2 and 3 lines at 18 named pitches from 384 B to 8 MiB it
+       is never more than 25 below the first hash and its lowest case is
+       1794 (first hash 350).
+     - reference model sweep of named pitches
+   * - DR-55
+     - The testbench's ``bank_of`` and its strides that keep a bank (rows
+       of ``ROW_LINES``, columns of ``COLUMN_LINES``) follow the old hash,
+       so the tag check fails and the full-array tests spread over three
+       banks.
+     - serious
+     - The testbench follows the final hash, and its strides are derived
+       again from it (test plan).
+     - runs ``full``, ``overlap`` and ``merges``
+   * - DR-56
+     - Interface section 3.3 listed neither the pitches at which rows of
+       the new hash crowd nor the fall of sequential throughput.
+     - minor
+     - Section 3.3 gives the final formula, its worst share of sequential
+       lines and the pitches at which rows crowd.
+     - none (document)
+
+The reviewers also found that an 80-entry bank keeps its tag width, the
+register-file words and the two allocations a cycle, that the RTL of each
+hash matches its formula, and that the checks of the bank are armed by a
+reset of four cycles and not by power-up state. They did not synthesize the
+changed walker.

@@ -612,13 +612,19 @@ cycles: about 15 cycles from allocation to the request pins and about 10
 from the fill pins to its release (section 3.4), about 215 cycles in all.
 Two lines a cycle need each bank to free a third of an entry a cycle, so
 ``ENTRIES`` must be at least 2 x 215 / 6 = 71.7, that is 72. The reference
-model's study picks the smallest value from 70 to 80 that sustains two lines
-a cycle with the bank hash's imbalance (run record "Entries study"). With the
-built latencies this is 76, the smallest even value at which the model
-carries at least 1995 lines per 1000 cycles. The count must be even, because
-the two macros hold the even and the odd entries. A smaller value would bring
-the block nearer the requirement's estimate of about 288,000 cells at 64
-entries (section 11.1), but it would not sustain two lines a cycle.
+model's study picks the smallest even value from 70 to 80 at which its mix
+and each of its shapes, sequential lines among them, sustain at least 1995
+lines per 1000 cycles with the bank hash's imbalance (run record "Entries
+study"). With the built latencies this is 76: at 74 the mix gives 1997.0 and
+its worst shape 1987.9. The count must be even, because the two macros hold
+the even and the odd entries. A smaller value would bring the block nearer
+the requirement's estimate of about 288,000 cells at 64 entries
+(section 11.1), but it would not sustain two lines a cycle.
+
+The bank hash (interface, section 3.3) deals sequential lines evenly, with
+no bank above 78 of any 440 in flight, so they run at two lines a cycle.
+Rows whose lines fall in fewer banks run slower, and the run record
+"Entries study" gives the rates of the pitches tried.
 
 10. Reduced revision
 ====================

@@ -15,9 +15,10 @@ bank hash's imbalance. Two lines a cycle is taken as at least 1995 lines per
 1000 cycles. An entry is held for about 210 cycles (14 from allocation to the
 request pins, the 190-cycle round trip and 6 from the fill pins to its
 release, in the first estimate), so an evenly spread load needs 70 entries a
-bank and any imbalance needs more. The study was run twice: first with the
-planned latencies and the first bank hash, then with the latencies of the
-built RTL and the bank hash of the interface document. The second run sets
+bank and any imbalance needs more. The study was run three times: first with
+the planned latencies and the first bank hash, then with the latencies of
+the built RTL and the second bank hash, and last with sequential lines among
+its shapes and the bank hash of the interface document. The third run sets
 ``ENTRIES``.
 
 2. Run
@@ -130,16 +131,69 @@ Shape                          lines/kcycle  max occupancy
 unaligned 40-line rows         1995.8        76
 =============================  ============  ===============
 
+3.3 Third run
+-------------
+
+On plain sequential lines the second hash put up to 84 of 444 consecutive
+lines into one bank, so at 76 entries that bank ran out of entries and the
+walker held: 1987.0 lines per 1000 cycles on a tile of 40 rows of 64 KiB and
+on a stream of 8 KiB rows. The third run adds such a tile to the shapes and
+the mix, judges every shape as well as the mix, and uses the bank hash
+
+``(a + (a >> 3) + 5 * (a >> 5) + 5 * (a >> 6) + (a >> 7) + (a >> 11) +
+(a >> 15) + (a >> 19) + (a >> 23)) mod 6``,
+
+whose low terms deal sequential lines evenly (at most 78 of any 440 in one
+bank). It gave the results below.
+
+=======  ============  ===========  ================================
+ENTRIES  lines/kcycle  worst shape  mean occupancy, banks 0 to 5
+=======  ============  ===========  ================================
+70       1921.2        1906.7       69.4 69.4 69.3 69.3 69.4 69.3
+72       1970.7        1952.3       71.2 71.3 71.2 71.2 71.2 71.1
+73       1989.7        1964.1       72.0 72.0 71.9 72.0 72.0 71.9
+74       1997.0        1987.9       72.4 72.4 72.3 72.4 72.4 72.3
+75       2000.0        1999.9       72.4 72.4 72.3 72.4 72.4 72.3
+76 - 80  2000.0        2000.0       72.2 72.3 72.2 72.2 72.2 72.1
+=======  ============  ===========  ================================
+
+At 76 entries every shape, the sequential tile included, gives 2000.0.
+
+Two other changes were tried first and withdrawn. 80 entries with the second
+hash gave 1997.7 to 1998.1 on sequential lines in the model, but the bank
+then started at 68% utilization in its locked outline, against 62%, and its
+global route missed setup by 21 to 37 ps in three trials. The hash
+``(a + (a >> 3) + 2 * (a >> 5) + 5 * (a >> 11)) mod 6`` dealt sequential lines
+evenly, but ``a >> 3`` and ``2 * (a >> 5)`` cancel mod 3 above bit 4, so rows
+of one or two lines at multiples of 6 lines ran at about 1,420.
+
+The hash was chosen on the rates below, for rows of 1, 2 and 3 lines,
+aligned and unaligned, at 18 byte pitches from 384 B to 8 MiB, from two
+bases (180 cases, 1,500 cycles of warm-up and 5,000 measured).
+
+==============================  ============  ===========
+Figure                          second hash   final hash
+==============================  ============  ===========
+lowest case                     349.6         1793.6
+cases below 1995                116           69
+cases more than 50 lower        --            0
+cases more than 50 higher       --            68
+one-line rows at 1 to 8 MiB     349.6         1870.8 to 2000.0
+==============================  ============  ===========
+
+Over one-line rows at every pitch from 1 to 199 lines from a base of 2^32
+bytes, the final hash averages 1900 lines per 1000 cycles against 1832, and
+its worst pitch is 116 lines (1435). The model's spread check gives a worst
+share of 0.269 (``python3 model/pfe_model.py hash``).
+
 4. Choice
 =========
 
-``ENTRIES`` is 76. It is the smallest even value that sustains two lines a
-cycle (at least 1995 lines per 1000 cycles) in the second run, and the count
-must be even because the two request-buffer macros hold the even and the odd
-entries. 74, the choice of the first run, falls 10 lines per 1000 cycles short
-once the built latencies are counted, and 76 leaves a margin of only 1.4. The testbench's sustained workload
-measures 1999.9 lines per 1000 cycles on the RTL at 76 entries (run
-``workload``).
+``ENTRIES`` is 76. It is the smallest even value at which the third run's
+mix and every one of its shapes sustain two lines a cycle (at least 1995
+lines per 1000 cycles), and the count must be even because the two
+request-buffer macros hold the even and the odd entries. At 74 the mix gives
+1997.0 and the worst shape 1987.9.
 
 5. Limits and what was not checked
 ==================================
@@ -147,9 +201,11 @@ measures 1999.9 lines per 1000 cycles on the RTL at 76 entries (run
 In the first run, short rows at a stride of a multiple of three lines kept
 the line number modulo 3 constant, so the first bank hash sent them to two
 banks only, at about 715 lines per 1000 cycles. That hash was replaced. With
-the hash of the interface document no bank takes more than 26% of the lines
+the hash of the interface document no bank takes more than 27% of the lines
 of a one-line-per-row walk at any row pitch from 1 to 199 lines, in windows
-of 420 lines (``python3 model/pfe_model.py hash``, worst share 0.260).
+of 420 lines (``python3 model/pfe_model.py hash``, worst share 0.269). Rows at
+a power of two of 2^24 lines or more fall in three banks, and at three times
+such a power in one.
 
 The model takes every lookup as a distinct line or a merge that costs
 nothing. Second requests, tiles waiting for a slot, refusals, credits, the

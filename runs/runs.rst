@@ -1410,6 +1410,118 @@ and base top of R94, with ``make -o`` keeping them.
      - 0
      - SIGNOFF PASS, 29 passed
      - "Reduced revision"
+   * - R117
+     - 34d1acb bank sources (76 entries, checks armed by any reset)
+     - bank
+     - GDS; ``rtl`` check
+     - +12.0 (flow)
+     - 0
+     - +10.8 (flow)
+     - 0
+     - 0
+     - ``rtl`` PASS with the waiver on ``u_issue.delay_lane*`` alone,
+       10,421 registers proved
+     - "Sequential rate"
+   * - R118
+     - fec69bd, 80 entries
+     - bank
+     - global route
+     - -25.1
+     - --
+     - --
+     - 0
+     - --
+     - stopped at the floor of -20 ps; 68.3% at placement
+     - "Sequential rate"
+   * - R119
+     - as R118, queue gate enables taken off the tail compare
+     - bank
+     - global route
+     - -30.2
+     - --
+     - --
+     - 0
+     - --
+     - worst paths move to the entries' gate enables
+     - "Sequential rate"
+   * - R120
+     - as R119, repair's price of area raised
+     - bank
+     - global route
+     - -37.0
+     - --
+     - --
+     - 0
+     - --
+     - 77.7% after repair; 80 entries withdrawn
+     - "Sequential rate"
+   * - R121
+     - 18ed2f4 (the bank of R94), current machine
+     - bank
+     - global route
+     - -11.6
+     - --
+     - --
+     - 0
+     - --
+     - baseline for R118 to R120
+     - "Sequential rate"
+   * - R122
+     - 96a37f3, six-term bank hash
+     - top
+     - ECO
+     - -82.9 at route
+     - --
+     - -10.1 at route
+     - --
+     - 48
+     - ECO's detailed route left 48 faults at the arbiter; extraction refused
+     - "Sequential rate"
+   * - R123
+     - 96a37f3 with the first bank hash (trial)
+     - top
+     - GDS
+     - -26.3 at global route
+     - --
+     - --
+     - 0
+     - 0
+     - the current flow closes the base top with the first hash
+     - "Sequential rate"
+   * - R124
+     - 694c975, nine-term shifted-sum hash (trial)
+     - top
+     - global route
+     - -151.8
+     - --
+     - --
+     - 0
+     - --
+     - 911 more cells than R123; stopped at the floor of -120 ps
+     - "Sequential rate"
+   * - R125
+     - a488841, per-bit hash
+     - top
+     - GDS
+     - +22.2 (flow); -4.2 at global route
+     - 0
+     - +11.9 (flow)
+     - 0
+     - 0
+     - 29,060 cells, 985 fewer than R123
+     - "Sequential rate"
+   * - R126
+     - a488841, reduced top on R125
+     - top
+     - reduced, GDS
+     - +12.9 on sign-off's parasitics; -206.5 at global route
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - the ECO stage's routed repair closes it; the trim stage keeps its
+       round 0
+     - "Sequential rate"
 
 2. Studies
 ==========
@@ -1442,5 +1554,13 @@ Commit   Change                                               Reason
 9958e28  The entry arrays read by a run-time index have 128   review: reads past entry 75
          rows, the spare rows tied to an idle entry           gave X, which the equivalence
                                                               job took as a don't-care
+fec69bd  The bank's checks are armed by any reset seen once   a reset of the documented 4
+         the five reset flops from ``rst_n`` have been        cycles left every check of
+         clocked; no cell changes                             the bank off
+694c975  Bank hash of nine weighted shifted copies of the     sequential lines at 1987
+         line address (after two withdrawn forms, 34d1acb     lines per 1000 cycles against
+         and 96a37f3)                                         1995 (reference model)
+a488841  The same bank hash computed as per-bit weights       R124: 911 more cells, top's
+                                                              global route 152 ps short
 =======  ===================================================  ==============================
 
