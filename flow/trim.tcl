@@ -10,3 +10,10 @@
 # reduced top's finish stage reads.
 set ::trim_stage 1
 source [file join [file dirname [info script]] eco.tcl]
+
+# The kept round's files are copies, which keep the date of the round that
+# wrote them, round 0 that of the ECO stage. They are dated now, so that make
+# does not take the stage for older than its own stamp and run it again.
+foreach kind {odb def spef} {
+  file mtime $build_dir/trim.$kind [clock seconds]
+}
