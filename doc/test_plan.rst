@@ -157,18 +157,20 @@ Run                         What it checks                                      
                             under load, with at least 1,200 requests per 1000    section 5.4
                             cycles to the others; a credit return placed
                             around the first refusal of a slice in every bank
-                            and on each credit lane (section 4.2); lines of
-                            many slices in every bank at once, so that every
-                            bid slot is granted; then a credit audit
-                            (section 4.1)
+                            and on each credit lane (section 4.2); four
+                            slices of one bank at the full bid rate, in every
+                            bank (section 4.6); lines of many slices in every
+                            bank at once, so that every bid slot is granted;
+                            then a credit audit (section 4.1)
 ``full``                    32 tiles busy with fills held (``desc_ready`` low,   DR-19;
                             STATUS and DESC_COUNT read); lines of every bank     Interface,
                             until its entries are all in flight, and no          sections 5.1,
                             request more; a lookup in the cycle of the last      5.2 and 5.4
                             fill of every entry of every bank (section 4.3);
-                            four rounds that fill every entry of every bank
-                            (section 4.4); every line looked up twice by one
-                            tile (section 4.5)
+                            four rounds that fill every entry of every bank,
+                            with second and third tiles (section 4.4); every
+                            line looked up four times by one tile (section
+                            4.5)
 ``resets``                  ring reset alone in traffic (traffic and registers   DR-08, DR-09,
                             kept, packets in reset ignored, the first packet     DR-26; Interface,
                             after it answered); a ring reset drops an open       section 5.3
@@ -270,23 +272,48 @@ another priority, walking the lines in the other order. Each line must have
 exactly one first request with the first tile's sectors at its policy, and
 one second request with the added sector alone and the higher of the two
 policies, whose fill tag names the other request of the first request's
-entry. The fills are released one a cycle on lane 0 in the first round, on
-lane 1 in the second and on random lanes in the last two. Because each round
-must find every entry free again, an entry that a fill on either lane failed
-to free is found by the round after it.
+entry. In these two rounds the fills are held by line. In the second round
+the second requests land first, each while its entry's first request is
+still in flight. In the first round the first requests land first, and a
+third tile then adds the sector after the second tile's to every line at a
+third policy, while the second requests are still in flight. That lookup
+reopens the entry's idle request, so each line must have exactly one third
+request with that sector alone and the highest of the three policies, whose
+fill tag is that of the first request. The fills are released one a cycle on
+lane 0 in the first round, on lane 1 in the second and on random lanes in
+the last two. Because each round must find every entry free again, an entry
+that a fill on either lane failed to free is found by the round after it.
 
-4.5 Two lookups of one tile
----------------------------
+4.5 Four lookups of one tile
+----------------------------
 
 The last part of the ``full`` run walks the ``ENTRIES`` groups of section 4.3
-with two tiles, one a block. Each tile names sector 0 of every line of its
-block and then, a whole block later (228 lines at 76 entries), sector 1. By
-then the first request of a line has normally left, so the second lookup
-opens the entry's second request for the tile that already holds the entry.
-A line must end with one request holding both sectors or two requests with
-sector 0 and then sector 1 alone, and the run prints how many took two. The
-fills of the first requests land first, and the tile must not retire before
-the second ones.
+with four tiles, one for each column of each block, in rows of 16 bytes. Each
+tile names sector 0 of every line of its column, then, a whole column later
+(114 lines at 76 entries), sector 3, and then sectors 0 and 3 once more. By
+the second lookup the first request of a line has normally left, so that
+lookup opens the entry's second request for the tile that already holds the
+entry. The last two lookups find both sectors in flight and add no request,
+but they merge into the tile's slot, which must keep sector 3 while the
+third lookup names sector 0 alone. A line must end with one request holding
+sectors 0 and 3 or two requests with sector 0 and then sector 3 alone, and
+the run prints how many took two. The fills are held until every line is
+requested, and the tile must not retire before both requests have landed.
+
+4.6 Bid slots at full rate
+--------------------------
+
+The ``starve`` run holds the credit returns of four slices (21, 38, 44 and
+59) at the reset count of 8 credits and sends, in one bank at a time, 16
+one-line tiles to each slice. No other bank has traffic. The first 8 lines of
+each slice are requested and the other 8 wait in the slice queue. The 32 held
+credits are then returned, two a cycle, one of each slice in turn. The four
+bid slots of the bank then hold the four slices, and a slot is bid again 5
+cycles after its grant (Specification, section 3.4), so the 32 waiting lines
+must leave within 50 cycles (``5 * CREDIT_INIT + 10``) from the first to the
+last. With one slot fewer, the fourth slice waits until another slice's queue
+is empty, which takes about 40 cycles more. The run prints the time of each
+bank.
 
 5. Throughput figures
 =====================
@@ -339,32 +366,35 @@ the last. The phase fails unless every line gives exactly one request.
 
 All runs were made with the RTL at 76 entries a bank, built with Verilator
 5.046 (``--timing``) and the kit's model of the clock-gate cell, by the
-sign-off bench check (``--only lock,design,bench``). Their results are listed
-below. The wall times are for one core of the build machine, with four runs
-at a time beside other jobs.
+sign-off bench check of the bank partition (``--only bench,coverage``). Their
+results are listed below. The wall times are for one core of the build
+machine, with four runs at a time beside other jobs.
 
 ===============================  ========  ======  =========
 Run                              Cycles    Result  Wall time
 ===============================  ========  ======  =========
-``workload``                     35,920    pass    6.9 s
+``workload``                     35,920    pass    6.8 s
 ``registers``                    6,642     pass    1.1 s
-``shapes``                       1,861     pass    0.5 s
-``overlap``                      11,592    pass    2.3 s
-``third_tile``                   3,609     pass    0.8 s
-``merges``                       8,382     pass    1.4 s
-``chains``                       4,844     pass    1.0 s
-``starve``                       12,466    pass    2.2 s
-``full``                         11,626    pass    2.1 s
-``resets``                       10,995    pass    2.2 s
-``random +seed=1``               7,500     pass    1.4 s
-``random +seed=2 +resets=1``     6,516     pass    1.5 s
+``shapes``                       1,861     pass    0.3 s
+``overlap``                      11,592    pass    2.1 s
+``third_tile``                   3,609     pass    0.6 s
+``merges``                       8,382     pass    1.5 s
+``chains``                       4,844     pass    0.8 s
+``starve``                       14,306    pass    2.3 s
+``full``                         13,508    pass    2.3 s
+``resets``                       10,995    pass    1.9 s
+``random +seed=1``               7,500     pass    1.3 s
+``random +seed=2 +resets=1``     6,516     pass    1.1 s
 ===============================  ========  ======  =========
 
-The twelve runs take 121,953 cycles and 23.3 s together. Over several runs
-of the bench checks of both levels they took 22 to 32 s, and in the coverage
-checks, whose build is slower, 27 to 40 s, as the load of the machine
-varied, against the 40 s that the sign-off command asks of all runs
-together. The sequential phase adds about 23,000 cycles and 5 s.
+The twelve runs take 125,675 cycles and 22.1 s together, and took 26.9 s in
+the top's bench check that followed. The bid slots of section 4.6 add about
+1,840 cycles to ``starve``, and the third tile and the four lookups of one
+tile about 1,880 to ``full``. Over several runs of the bench checks of both
+levels the runs took 22 to 32 s, and in the coverage checks, whose build is
+slower, 27 to 40 s, as the load of the machine varied, against the 40 s that
+the sign-off command asks of all runs together. The sequential phase adds
+about 23,000 cycles and 5 s.
 
 The workload's figures are listed below for the built design and for copies
 in which only ``ENTRIES`` or the bank hash was changed, with the testbench's
@@ -392,7 +422,8 @@ every bank and on both credit lanes, with the first request 27 cycles after
 the acceptance when the return came early. The sweep of section 4.3 found
 the fills meeting the lookups at offsets of 3 and 2 cycles for the even and
 odd rows, and all 456 lines of the following pass were requested again. In
-section 4.5 all 456 lines took two requests.
+section 4.5 all 456 lines took two requests. In section 4.6 every bank sent
+its 32 waiting requests in 38 cycles from the first to the last.
 
 The main checks were each seen to fail. A behavioural stand-in for the
 block, kept outside the repository, was given one fault at a time and was
@@ -405,14 +436,51 @@ core reset starts must still be answered, which ``resets`` checks.
 6.1 Mutants
 -----------
 
-The sign-off mutant check was run with these twelve runs on the RTL above,
-in 724 s with four jobs. It caught 26 of the 30 mutants drawn over all
-modules, where 26 are needed, and 18 of the 20 drawn in control logic, where
-14 are needed. Two of the caught mutants stop the walker and were found by
-the hang of ``shapes``. A credit return on lane 1 ignored by the bid slots of
-``u_bank2`` is caught by the sweep of section 4.2 at offset 14. A link of one
-slice-queue entry of ``u_bank3`` written without a lane 1 enqueue, and a lost
-compare of the two lanes' slices, are caught by the entry rounds of ``full``.
+The sign-off mutant check of the bank partition (``signoff/pfe_bank.toml``)
+draws its mutants from the bank's RTL and puts each one into all six banks of
+the top. Before the last changes to ``starve`` and ``full`` it caught 25 of
+the 30 mutants drawn over all modules. The runs added for the survivors are
+the bid slots at full rate (section 4.6), the third tile and the second
+requests landing first in the entry rounds (section 4.4) and the four lookups
+of one tile (section 4.5). With them the check (``--only mutants``) took 665 s
+with three jobs and gave these figures for the bank mutants, caught 29 of 30
+and 18 of 20, where 26 and 14 are needed. A bid slot that is never filled
+(``u_bidder``) is caught by the bid rate of section 4.6, at 75 cycles
+against 50. A lock that leaves the entry's queued request queued
+(entry 65) lets the third tile's sector merge into the second request, which
+is in flight, and the missing third request fails the round. A fill of one
+request that also clears the entry's other request (entry 57), and a merge
+into tile slot 0 that loses sector 3 (entry 37), each leave a tile that never
+retires, in the entry rounds and in the four lookups of one tile. The wait
+of section 4.5 for sectors 0 and 3 of every line was seen to fail on a copy
+of the RTL in which a lock left every queued request queued, because the
+second lookup then merged into the issued first request. The three survivors
+are listed below with the reason that the ports do not show them.
+
+=========================================  ==================================================
+Mutant                                     Reason
+=========================================  ==================================================
+valid bits of the landed chain's output    the report fields are masked with their own valid
+held high                                  bits, so the added reports name tile slot 0 with a
+                                           count of 0, which the next bank and the top OR
+                                           into the other reports and the tracker adds as
+                                           nothing
+allocation branch of the tile field not    the merge branch then writes the lane's tile into
+taken (entry 47)                           the free slot 0, as the allocation does, because
+                                           a missed line finds no tile slot in use
+tile field also loaded in reset            the tile field has no reset value and is written
+(entry 18)                                 at allocation before it is read
+=========================================  ==================================================
+
+The sign-off mutant check of the top (``signoff/pfe_top.toml``) was run with
+these twelve runs on the RTL above, in 743 s with four jobs. It caught 26 of
+the 30 mutants drawn over all modules, where 26 are needed, and 18 of the 20
+drawn in control logic, where 14 are needed. Two of the caught mutants stop
+the walker and were found by the hang of ``shapes``. A credit return on
+lane 1 ignored by the bid slots of ``u_bank2`` is caught by the sweep of
+section 4.2 at offset 14. A link of one slice-queue entry of ``u_bank3``
+written without a lane 1 enqueue, and a lost compare of the two lanes'
+slices, are caught by the entry rounds of ``full``.
 The six survivors are listed below with the reason that the ports do not show
 them.
 

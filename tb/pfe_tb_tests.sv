@@ -786,18 +786,79 @@ package pfe_tb_tests_pkg;
       end
       xbar.lane_swap = 1'b0;
 
+      // four bid slots of each bank at their full rate
+      set_credit_init(CREDIT_RESET);
+      xbar.round_trip   = 30;
+      xbar.credit_delay = 4;
+      for (int b = 0; b < BANKS; b++)
+        slot_burst(b);
+
       // Rows of groups of six lines in four columns give every bank lines of
       // many slices at once, which keeps all four bid slots of every bank
       // filled, so every slot is granted. Every slice must still hold exactly
       // the loaded count afterwards.
-      set_credit_init(CREDIT_RESET);
-      xbar.round_trip   = 30;
-      xbar.credit_delay = 4;
       base = aligned_lines(24);
       send(make_desc({base, 7'd0}, 32, 6, 128, 4, COLUMN_BYTES, 12, ROW_BYTES), tag);
       wait_retired(tag, 2000);
       credit_audit();
       finish_run();
+    endtask
+
+    // Four slices of one bank, each with CREDIT_INIT requests sent on
+    // credits that are held and CREDIT_INIT more lines waiting. The credits
+    // then return, two a cycle, one of each slice in turn. With no other bank
+    // busy, the four bid slots take the four slices and a slot is bid again
+    // 5 cycles after its grant, so the waiting lines must leave within
+    // 5 * CREDIT_INIT + 10 cycles from the first to the last. With a slot
+    // fewer, the fourth slice waits for a free slot and takes about
+    // 5 * CREDIT_INIT cycles more.
+    task slot_burst(int bank);
+      int     slices [4] = '{21, 38, 44, 59};
+      int     waiting = 4 * xbar.credit_init;
+      int     limit   = 5 * xbar.credit_init + 10;
+      line_t  line;
+      longint requests_before;
+      longint first_cycle;
+      longint last_cycle;
+      longint start;
+
+      foreach (slices[i])
+        xbar.hold_slice[slices[i]] = 1'b1;
+      requests_before = xbar.requests;
+      line = fresh_lines(1 << 16);
+      for (int k = 0; k < 2 * xbar.credit_init; k++)
+        foreach (slices[i]) begin
+          line = find_line(bank, slices[i], line + 1);
+          push(line_desc(line, 0, 4));
+        end
+      wait_requests(requests_before + waiting, 2000, "starve (bid slots)");
+      while (desc_queue.size() > 0)
+        @(negedge bus.clk);
+      cycles(60);
+      if (xbar.requests != requests_before + waiting)
+        fail($sformatf("starve: bank %0d sent %0d requests on held credits, expected %0d", bank,
+                       xbar.requests - requests_before, waiting));
+
+      requests_before = xbar.requests;
+      for (int k = 0; k < xbar.credit_init; k++)
+        foreach (slices[i])
+          xbar.release_credits(slices[i], 1, cycle + 1);
+      foreach (slices[i])
+        xbar.hold_slice[slices[i]] = 1'b0;
+      start       = cycle;
+      first_cycle = -1;
+      while (xbar.requests < requests_before + waiting && cycle - start < 1000) begin
+        @(negedge bus.clk);
+        if (first_cycle < 0 && xbar.requests > requests_before)
+          first_cycle = cycle;
+      end
+      last_cycle = cycle;
+      $display("starve: bank %0d sent %0d waiting requests in %0d cycles from the first to the last", bank,
+               xbar.requests - requests_before, last_cycle - first_cycle);
+      if (xbar.requests < requests_before + waiting || last_cycle - first_cycle > limit)
+        fail($sformatf("starve: bank %0d sent %0d of %0d waiting requests, the last %0d cycles after the first, limit %0d",
+                       bank, xbar.requests - requests_before, waiting, last_cycle - first_cycle, limit));
+      drain();
     endtask
 
     // One line of slice 33 in the given bank, with the slice's held credit
@@ -977,21 +1038,23 @@ package pfe_tb_tests_pkg;
       // lane 0, on lane 1, and then on lanes at random.
       set_credit_init(4);
       xbar.round_trip   = 40;
-      entry_round(0, 0, 0, 0, 1, 1'b1);
-      entry_round(1, 1, 1, 2, 1, 1'b1);
-      entry_round(2, 2, 2, 1, 3, 1'b0);
-      entry_round(3, 2, 3, 0, 4, 1'b0);
-      twice_round();
+      entry_round(0, 0, 0, 0, 1, 3);
+      entry_round(1, 1, 1, 2, 1, 2);
+      entry_round(2, 2, 2, 1, 3, 1);
+      entry_round(3, 2, 3, 0, 4, 1);
+      repeat_round();
       finish_run();
     endtask
 
-    // Every line of every bank looked up twice by one tile, for sector 0 and
-    // a whole block later (12 lines a row) for sector 1, by which time the
-    // first request has mostly left. The tile must wait for both requests of
-    // each line, and the fills of the first requests land well before those
-    // of the second. The lines are the groups of six used for the fill
-    // meeting a lookup.
-    task twice_round();
+    // Every line of every bank looked up four times by one tile, in 16-byte
+    // rows: sector 0, a whole block later (6 lines a row) sector 3, by which
+    // time the first request has mostly left, and then sectors 0 and 3 again.
+    // The third lookup merges into the tile's slot without sector 3, which
+    // the slot must keep. The tile must wait for both requests of each line,
+    // and the fills of the first requests land well before those of the
+    // second. The lines are the groups of six used for the fill meeting a
+    // lookup, one tile a column of a block.
+    task repeat_round();
       line_t           base = aligned_lines(29);
       bit [3:0]        lines [line_t];
       bit [DESC_W-1:0] d;
@@ -999,20 +1062,25 @@ package pfe_tb_tests_pkg;
 
       set_credit_init(31);
       xbar.fill_pause = 1'b1;
-      for (int k = 0; k < 2; k++) begin
-        d = make_desc({base + (line_t'(k) << 24), 7'd0}, 32, 6, 128, block_rows(k), ROW_BYTES, 2, COLUMN_BYTES,
-                      2, 32, .policy(k + 3));
-        walk_desc(d, lines);
-        push(d);
-      end
-      wait_quiet(2000);
+      for (int k = 0; k < 2; k++)
+        for (int c = 0; c < 2; c++) begin
+          d = make_desc({base + (line_t'(k) << 24) + line_t'(c) * line_t'(COLUMN_LINES), 7'd0}, 16, 6, 128,
+                        block_rows(k), ROW_BYTES, 2, 96, 2, 16, .policy(3 + 2 * k + c));
+          walk_desc(d, lines);
+          push(d);
+        end
+
+      // The last two passes add no request, so the wait goes on past them.
       foreach (lines[l])
-        if (xbar.line_requests[l] == 2 && xbar.last_mask[l] == 4'b0010)
+        wait_requested(l, 4'b1001, 4000, "full (four lookups of one tile)");
+      cycles(400);
+      foreach (lines[l])
+        if (xbar.line_requests[l] == 2 && xbar.last_mask[l] == 4'b1000)
           split++;
-        else if (xbar.line_requests[l] != 1 || xbar.last_mask[l] != 4'b0011)
-          fail($sformatf("full: line %011h looked up twice by one tile gave %0d requests, the last with mask %04b",
+        else if (xbar.line_requests[l] != 1 || xbar.last_mask[l] != 4'b1001)
+          fail($sformatf("full: line %011h looked up four times by one tile gave %0d requests, the last with mask %04b",
                          l, xbar.line_requests[l], xbar.last_mask[l]));
-      $display("full: %0d of %0d lines looked up twice by one tile took two requests", split, lines.num());
+      $display("full: %0d of %0d lines looked up four times by one tile took two requests", split, lines.num());
       xbar.fill_lane  = 2;
       xbar.fill_pause = 1'b0;
       drain();
@@ -1137,18 +1205,26 @@ package pfe_tb_tests_pkg;
     // lines of each slice wait in their slice queues until every line is
     // walked, so nearly every entry is linked into a queue before any is
     // taken out. The first tile of each line names the sectors first to
-    // first+count-1. A second tile may then add the next sector, which gives
-    // every entry its second request. The fills are then released on the
-    // given lane.
-    task entry_round(int round, int fill_lane, int pattern, int first, int count, bit second_tile);
+    // first+count-1. With two tiles or more, a second tile then adds the next
+    // sector, which gives every entry its second request, and the fills are
+    // held by line. With two tiles the second requests land first, each while
+    // its entry's first request is still in flight. With three, the first
+    // requests land, and a third tile adds the sector after that while the
+    // second requests are in flight, which reopens every first request. The
+    // fills are released on the given lane.
+    task entry_round(int round, int fill_lane, int pattern, int first, int count, int tiles);
       line_t           region = aligned_lines(25);
       bit [3:0]        lines [line_t];
       int              first_tag [line_t];
       int              policy_first  = (3 * round + 1) % 8;
       int              policy_second = (3 * round + 6) % 8;
+      int              policy_third  = (3 * round + 7) % 8;
       int              expected_priority;
       bit [3:0]        first_mask  = 4'((1 << count) - 1) << first;
       bit [3:0]        second_mask = 4'b0001 << ((first + count) % 4);
+      bit [3:0]        third_mask  = 4'b0001 << ((first + count + 1) % 4);
+      longint          fills_before;
+      longint          start;
       bit [DESC_W-1:0] descs [$];
       bit              slices [int];
       int              bank_lines [BANKS];
@@ -1159,10 +1235,13 @@ package pfe_tb_tests_pkg;
       xbar.fill_pause = 1'b1;
       requests_before = xbar.requests;
       round_descs(region, pattern, first, count, policy_first, descs);
-      foreach (descs[i]) begin
+      foreach (descs[i])
         walk_desc(descs[i], lines);
+      if (tiles > 1)
+        foreach (lines[l])
+          xbar.hold_line[l] = 1'b1;
+      foreach (descs[i])
         push(descs[i]);
-      end
       if (lines.num() != BANKS * ENTRIES)
         fail($sformatf("bench: entry round covers %0d lines", lines.num()));
 
@@ -1203,7 +1282,7 @@ package pfe_tb_tests_pkg;
       end
 
       // second tile on every line, at a different priority
-      if (second_tile) begin
+      if (tiles > 1) begin
         expected_priority = (policy_second > policy_first) ? policy_second : policy_first;
         requests_before = xbar.requests;
         round_descs(region, pattern ^ 1, (first + count) % 4, 1, policy_second, descs);
@@ -1223,6 +1302,48 @@ package pfe_tb_tests_pkg;
 
       xbar.fill_lane  = fill_lane;
       xbar.fill_pause = 1'b0;
+
+      // second requests first
+      if (tiles == 2) begin
+        foreach (lines[l])
+          void'(xbar.release_sectors(l, second_mask, cycle + 1));
+        foreach (lines[l])
+          void'(xbar.release_line(l, cycle + 2));
+      end
+
+      // first requests, then a third tile on every line
+      if (tiles == 3) begin
+        fills_before = xbar.fills;
+        foreach (lines[l])
+          void'(xbar.release_sectors(l, first_mask, cycle + 1));
+        start = cycle;
+        while (xbar.fills < fills_before + BANKS * ENTRIES && cycle - start < 2000)
+          @(negedge bus.clk);
+        if (xbar.fills < fills_before + BANKS * ENTRIES)
+          fail($sformatf("%s: %0d fills of first requests landed, expected %0d", what, xbar.fills - fills_before,
+                         BANKS * ENTRIES));
+        cycles(30);
+        if (policy_third > expected_priority)
+          expected_priority = policy_third;
+        requests_before = xbar.requests;
+        round_descs(region, pattern, (first + count + 1) % 4, 1, policy_third, descs);
+        foreach (descs[i])
+          push(descs[i]);
+        wait_requests(requests_before + BANKS * ENTRIES, 4000, what);
+        cycles(30);
+        foreach (first_tag[l])
+          if (xbar.line_requests[l] != 3 || xbar.last_mask[l] != third_mask ||
+              xbar.last_priority[l] != expected_priority || xbar.last_tag[l] != first_tag[l])
+            fail($sformatf("%s: line %011h third request count %0d mask %04b priority %0d tag %0d, expected %04b, %0d and tag %0d",
+                           what, l, xbar.line_requests[l], xbar.last_mask[l], xbar.last_priority[l],
+                           xbar.last_tag[l], third_mask, expected_priority, first_tag[l]));
+        if (xbar.requests != requests_before + BANKS * ENTRIES)
+          fail($sformatf("%s: %0d requests for the third tile, expected %0d", what, xbar.requests - requests_before,
+                         BANKS * ENTRIES));
+        foreach (lines[l])
+          void'(xbar.release_line(l, cycle + 1));
+      end
+
       drain();
       xbar.fill_lane  = -1;
     endtask
