@@ -249,15 +249,14 @@ requests across slices and lanes is free.
 ----------
 
 ``rst_n`` and ``ring_rst_n`` are each sampled by two flip-flops of their own
-clock. A reset pin must be held low for at least 4 cycles of its clock. Its
-logic leaves reset at the third rising edge after the pin is first sampled
-high. Edges are counted from the one that first samples the pin at its new
-level, which is the first. The logic enters reset at the third edge that
-samples the pin low, so ``desc_ready``, ``retire_valid`` and ``req_valid``
-can still be high up to that edge, and a transfer there is lost with the
-reset. Credits and fills sampled at that edge or later are taken.
-``desc_ready`` rises after that edge, so the first descriptor can be
-accepted at the fourth. The ring node still sees the core as in reset for
+clock. A reset pin must be held low for at least 4 cycles of its clock.
+Edges are counted from the one that first samples the pin at its new level,
+which is the first. The logic enters reset at the third edge that samples
+the pin low, so ``desc_ready``, ``retire_valid`` and ``req_valid`` can still
+be high up to that edge, and a transfer there is lost with the reset. The
+logic leaves reset at the third edge that samples the pin high. Credits and
+fills sampled at that edge or later are taken. ``desc_ready`` rises after
+that edge, so the first descriptor can be accepted at the fourth. The ring node still sees the core as in reset for
 one more cycle after a ring reset, so a ring request sampled at the third
 edge may be answered with the in-reset bit set and data 0, and the first
 ring request should be sent at the fourth edge.
@@ -316,8 +315,12 @@ tile slot                              the new descriptor may take it then
 An in-flight entry is held for the crossbar's round trip ``RT`` (cycles from
 a request on ``req_data`` to its fill on ``fill_tag``) and for the block's own
 latency of about 25 cycles from its allocation to the request pins and from
-the fill pins to its release. With lines spread evenly over the six banks and
-credits that do not limit it, the block sustains the lesser of two lines a
-cycle and ``6 * 76 / (RT + 25)`` lines a cycle. At a round trip of 190
-cycles this is two lines a cycle. Lines that hit an entry in flight add no
+the fill pins to its release. With lines spread evenly over the six banks,
+such as sequential lines (section 3.3), and credits that do not limit it, the
+block sustains at most the lesser of two lines a cycle and
+``6 * 76 / (RT + 25)`` lines a cycle, and the bank hash's imbalance takes a
+little off near that bound. At a round trip of 190 cycles it sustains two
+lines a cycle. The testbench measures 2000 lines per 1000 cycles both on
+sequential lines and on boxes of 32-line rows (run R129). Rows whose lines
+fall in fewer banks run slower. Lines that hit an entry in flight add no
 request.

@@ -550,8 +550,9 @@ through its request word or its credit, and the macro writes of a merge only
 through the requests that follow it. The priority rule is checked exactly
 where the directed runs order the merges, and elsewhere only as one of the
 tiles' policies. The scan chains are not exercised, and unknown values are
-not seen in a two-state simulation. Gate-level and four-state runs were not
-made with this testbench yet.
+not seen in a two-state simulation. The sign-off ``gatesim`` check runs
+this testbench on the synthesized and final netlists from random two-state
+starts, and four-state runs were not made.
 
 The point at which a bank stops the walker is seen only as throughput, and
 throughput is measured only in ``workload``, on boxes and on sequential
@@ -562,10 +563,24 @@ slice queue of one bank only where the bank hash puts two rows in one bank.
 No ring packet is sent at the third ring edge after a ring
 reset, because the interface gives the fourth as the first edge that
 accepts a transfer. The block answers a request sampled at the third edge
-with the in-reset bit set while the core is running, which the interface
-does not describe. The fill that meets a lookup is placed by the offsets
+with the in-reset bit set while the core is running, as the interface
+allows, and the testbench does not send one there. The fill that meets a lookup is placed by the offsets
 found at the ports, so it relies on the block taking equal times for equal
 traffic, and its count of lines requested again is printed rather than
 checked. The meeting of a credit return and a refusal is not seen at the
 ports either. It is placed by the first return that delays a request, with
 a margin of 2 edges on each side, under the same assumption.
+
+Some checks of the testbench were not seen to fail on a bad input. These
+are the request count in the first half of the bid-slot burst of section
+4.6 and the count of first fills in the first entry round of section 4.4.
+The arming bench of section 7 forces only the issue check of ``u_bank0``,
+and it finds an early arming only where other logic still holds power-up
+values. The reset pipeline's length of five stages, which the bank's checks
+count, is taken from the RTL and is not compared with the netlist. The
+simulator warns that the arrays of the issue unit's delay line have two
+writers, since their element 0 is assigned continuously and the others in
+a clocked process. The testbench and the equivalence checks pass with the
+arrays as written. The twelve runs take 22 to 32 s together in the bench
+check and up to 40 s in the coverage build on a loaded machine, against
+the 40 s that the sign-off command allows.
