@@ -47,12 +47,10 @@ and its files are never mixed with those of the other revision.
 
 The hand-off runs no layout stage. Each level must be routed to GDS first
 (``make final-bank final-top``), and the target of a level whose routed
-files are missing fails with their names. The reduced top of commit 9464c0e
-routes to GDS (run R113) and gives SIGNOFF PASS (run R116).
-``make handoff-pfe_top_reduced`` of commit a308496 gathered its nine files
-with their manifest on that layout (run R115); its SPEF comes from the
-extractor that sign-off runs.
-``make handoff-pfe_bank handoff-pfe_top`` gives the two signed-off folders.
+files are missing fails with their names. ``make handoff
+handoff-pfe_top_reduced`` gathered the three folders with their manifests
+on the layouts of run R133, whose sign-off runs are R134 to R136; the
+reduced top's SPEF comes from the extractor that sign-off runs.
 
 2.2 Files
 ---------
@@ -268,7 +266,8 @@ The block is fed from the chip's bump array on a 50 um pitch for each of VDD
 and VSS, joined on the M9 straps of the block's mesh. The static IR drop
 limit of 3% of the supply for each rail is shared as 1.0% inside a partition
 and 2.0% at the top. Each SRAM macro counts 3 mW in the drop analysis. The
-top's sign-off gives 1.54% on VDD and 1.60% on VSS (run R68).
+bank's sign-off gives 0.40% (run R134) and the base top's 1.54% on VDD and
+1.60% on VSS (run R135).
 
 9. Scan
 =======
@@ -304,13 +303,11 @@ limits                      the specification's         the same
 The strip comes out of the band of top logic above the banks. The reduced
 revision's timing models, abstract, netlist, SPEF and SDC are its own, and
 its ports keep the budgets of section 4. ``make check-pins`` compares the
-pins of the two routed revisions, and found 624 pins unmoved on the
-earlier outline (run record "Reduced revision"). On the present outline it
-passed on the same 624 pins, with a strip of 5.552 um (4.00%), on the
-reduced top that ``make final-top-reduced`` of commit 9464c0e routed (run
-R113), whose sign-off run meets setup by +1.4 ps at SS and hold by +1.4 ps
-at FF (R114, R116). These margins are thin, so the reduced revision's port
-budgets of section 4 leave no room beyond them.
+pins of the two routed revisions. It passes on 624 pins, with a strip of
+5.552 um (4.00%), on the reduced top of run R133, whose sign-off run meets
+setup by +10.4 ps at SS and hold by +6.0 ps at FF (run R136). These
+margins are thin, so the reduced revision's port budgets of section 4
+leave no room beyond them.
 
 11. Register-file timing and layout
 ===================================
@@ -333,10 +330,10 @@ checked again with it.
 12. Open items
 ==============
 
-The block is not signed off as a whole by one run. The
-bank's whole sign-off run gives SIGNOFF PASS, and so does the base top's,
-in ``make signoff`` of the release (run R68, run record "Release runs").
-The items that
+Each level's whole sign-off run gives SIGNOFF PASS on the layouts of one
+build folder of commit 0d78c99: the bank (run R134), the base top (R135)
+and the reduced top (R136), run as separate commands for the steps of
+``make signoff``. The items that
 stand open are listed below, each with the run that measured it.
 
 ====================================  ================================================  ============
@@ -346,11 +343,11 @@ band height                           17.7% of the die against about 15%, since 
                                       band of 15% overflowed at its centre              R50
 outline aspect                        6.58:1 against about 7:1, inside the locked       R50
                                       bounds of 6.5 to 7.6
-band starting utilization             21.6% against the specification's 46%             R50
-one run for all levels                each level has SIGNOFF PASS (R94, R116), but no   R94, R116
-                                      clean ``make signoff`` of one commit has judged
-                                      all three levels together
-reduced starting utilization          37.9% against the specification's 63%             R109
+band starting utilization             21.1% against the specification's 46%             R133
+one run for all levels                each level has SIGNOFF PASS on one build folder   R134 to R136
+                                      (R134 to R136), but one ``make signoff`` call
+                                      has not been run on that commit
+reduced starting utilization          37.3% against the specification's 63%             R133
 ====================================  ================================================  ============
 
 These

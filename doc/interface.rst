@@ -321,6 +321,6 @@ block sustains at most the lesser of two lines a cycle and
 ``6 * 76 / (RT + 25)`` lines a cycle, and the bank hash's imbalance takes a
 little off near that bound. At a round trip of 190 cycles it sustains two
 lines a cycle. The testbench measures 2000 lines per 1000 cycles both on
-sequential lines and on boxes of 32-line rows (run R129). Rows whose lines
+sequential lines and on boxes of 32-line rows (runs R129, R134). Rows whose lines
 fall in fewer banks run slower. Lines that hit an entry in flight add no
 request.

@@ -399,7 +399,7 @@ Region     Size                          Starting utilization
 =========  ============================  ===============================
 die        934.392 by about 134.46 um
 die, as    912.888 by 138.78 um, band
-built      24.57 um (17.7%)              21.6% (run R37)
+built      24.57 um (17.7%)              21.1% (run R133)
 band       934.392 by about 20.25 um,    about 26% (specification 46%)
            north, 15% of the height
 bank       144.936 by 112.05 um, six     about 61.9% (specification 62%)
@@ -651,11 +651,11 @@ places and the strip), the proof that the two routed netlists are equal
 register by register, and the sign-off configuration's frozen ports, logic
 and pin order.
 
-On the base's routed netlist the reduced band starts at 37.9% (run R53),
+On the base's routed netlist the reduced band starts at 37.3% (run R133),
 against the specified 63%, for the cause given in section 7.1, and the miss
 is listed as open. The reduced band of 19.0 um routes on the built outline
 without router faults after the ECO and trim stages, and its sign-off passes
-(runs R113 and R116, run record "Reduced revision").
+(runs R133 and R136, run record "Sequential rate").
 
 11. Verification
 ================

@@ -1522,6 +1522,136 @@ and base top of R94, with ``make -o`` keeping them.
      - the ECO stage's routed repair closes it; the trim stage keeps its
        round 0
      - "Sequential rate"
+   * - R127
+     - 563db69, ``make signoff-pfe_bank``
+     - bank
+     - sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - cut off by the build machine's shutdown during the timing audit;
+       ``mutants`` had failed at 25 of 30
+     - "Sequential rate"
+   * - R128
+     - 563db69 layout inputs, clean build folder, another machine
+     - all
+     - GDS, own checks
+     - +12.0, +22.2, +10.4
+     - 0
+     - +10.8, +11.9, +5.9
+     - 0
+     - 0
+     - flow figures of R117, R125 and R126 again; the 12 own checks pass
+     - "Sequential rate"
+   * - R129
+     - 71f83b5, ``make signoff-pfe_bank`` on R128
+     - bank
+     - sign-off
+     - +18.3 (sign-off's timer)
+     - 0
+     - +10.4
+     - --
+     - 0
+     - SIGNOFF PASS, 28 passed; mutants 29 of 30 and 18 of 20; IR 0.40%;
+       134 minutes
+     - "Sequential rate"
+   * - R130
+     - 71f83b5, ``make signoff-pfe_top`` on R128
+     - top
+     - sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - cut off by the machine's shutdown during the timing audit, with no
+       verdict; the checks that had ended passed
+     - "Sequential rate"
+   * - R131
+     - 71f83b5, ``make signoff-pfe_top-reduced`` on R128
+     - top
+     - reduced, sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - cut off by the same shutdown, with no verdict
+     - "Sequential rate"
+   * - R132
+     - 71f83b5, CI in a fresh clone, empty HOME
+     - all
+     - CI
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 30 of 30 steps passed in 29 minutes, beside R129
+     - --
+   * - R133
+     - 0d78c99 (layout inputs of 563db69), clean build folder, another
+       machine
+     - all
+     - GDS, own checks, hand-off
+     - +12.0, +22.2, +10.4
+     - 0
+     - +10.8, +11.9, +5.9
+     - 0
+     - 0
+     - the figures of R128 again, in 40 minutes; the 12 own checks pass;
+       ``make handoff handoff-pfe_top_reduced`` passes
+     - "Sequential rate"
+   * - R134
+     - 0d78c99, sign-off of the bank on R133: the command of ``make
+       signoff-pfe_bank`` with ``-j 6``
+     - bank
+     - sign-off
+     - +18.3 (sign-off's timer)
+     - 0
+     - +10.4
+     - --
+     - 0
+     - SIGNOFF PASS, 28 passed; the figures of R129 again; IR 0.40%;
+       137 minutes
+     - "Sequential rate"
+   * - R135
+     - 0d78c99, sign-off of the base top on R133
+     - top
+     - sign-off
+     - +17.2 (sign-off's timer)
+     - 0
+     - +11.4
+     - --
+     - 0
+     - SIGNOFF PASS, 29 passed; mutants 26 of 30 and 18 of 20; IR 1.54%
+       and 1.60%; 76 minutes beside R136
+     - "Sequential rate"
+   * - R136
+     - 0d78c99, sign-off of the reduced top on R133
+     - top
+     - reduced, sign-off
+     - +10.4 (sign-off's timer)
+     - 0
+     - +6.0
+     - --
+     - 0
+     - SIGNOFF PASS, 30 passed; frozen ports, logic and pin order
+       unchanged; IR 1.54% and 1.61%; 83 minutes
+     - "Sequential rate"
+   * - R137
+     - 0d78c99, CI in a fresh clone, empty HOME
+     - all
+     - CI
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 30 of 30 steps passed in 19 minutes, beside R134
+     - --
 
 2. Studies
 ==========
@@ -1529,9 +1659,8 @@ and base top of R94, with ``make -o`` keeping them.
 The throughput study that sets ``ENTRIES`` is recorded in "Entries study".
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote
-in run R68: those of the bank and the base top, equal to those of runs R51
-and R54, and the bench figures of the reduced top, whose other checks
-errored for want of its routed layout.
+in runs R134 to R136, the sign-off runs of the bank, the base top and the
+reduced top on the layouts of run R133.
 
 3. RTL freeze
 =============

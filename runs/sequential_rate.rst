@@ -113,3 +113,89 @@ the layout of R117 passed in 294 s:
    PASS  rtl          6 of 6 items passed, 294 s
          pass registers: 10421 of 10421 registers' next states proved equal to the RTL
          pass outputs: 241 of 241 outputs proved equal to the RTL
+
+6. Testbench and sign-off
+=========================
+
+The bank's first whole sign-off run on this design (R127, on the machine of
+R117 to R126) was cut off by the machine's shutdown during its timing audit.
+Its ``mutants`` check had failed, with 25 of the 30 mutants drawn over all
+modules caught against the 26 needed. Four of the five survivors lay in
+paths that the directed runs never reached: a bid slot never filled, a lock
+that left a queued request queued, a fill that also cleared the entry's
+other request, and a merge that lost sector 3 of a tile slot. Commit
+71f83b5 added runs at the ports for them (test plan, sections 4.4 to 4.6)
+and changed no RTL. The fifth changes only report fields that their own
+valid bits mask, and no port shows it.
+
+The build folder was lost with that machine. Run R128 built every level
+again from the same layout inputs in a clean folder on another machine, at
+8 threads. Every stage gave the flow figures of R117, R125 and R126, and the
+project's 12 own checks passed. The bank's whole sign-off run on that folder
+(R129) gave SIGNOFF PASS, and CI of the same commit passed 30 of 30 steps
+(R132). The runs of both tops (R130, R131) were cut off by that machine's
+shutdown during their timing audits, with no verdict.
+
+Run R133 built every level a third time, in a clean folder on the next
+machine, from commit 0d78c99, whose layout inputs are those of 563db69.
+Every stage gave the figures of R128 again, the 12 own checks passed, and
+the whole sign-off runs of the three levels (R134 to R136) ran on that
+folder as separate commands: the bank first, with the command of ``make
+signoff-pfe_bank`` at six jobs beside the end of the build, since the top's
+``levels`` check reads the bank's run, and then both tops side by side
+through their ``make`` targets.
+
+=====  =========  =============  ===========  ===========  ========  ==========
+Run    Level      Verdict        Setup (SS)   Hold (FF)    IR drop   Mutants
+=====  =========  =============  ===========  ===========  ========  ==========
+R127   bank       cut off        --           --           --        25 of 30
+R129   bank       SIGNOFF PASS   +18.3 ps     +10.4 ps     0.40%     29 of 30,
+                                                                     18 of 20
+R130   top        cut off        --           --           --        --
+R131   reduced    cut off        --           --           --        --
+R134   bank       SIGNOFF PASS   +18.3 ps     +10.4 ps     0.40%     29 of 30,
+                                                                     18 of 20
+R135   top        SIGNOFF PASS   +17.2 ps     +11.4 ps     1.60%     26 of 30,
+                                                                     18 of 20
+R136   reduced    SIGNOFF PASS   +10.4 ps     +6.0 ps      1.61%     26 of 30,
+                                                                     18 of 20
+=====  =========  =============  ===========  ===========  ========  ==========
+
+The IR column gives the worse rail. The bank's run (R134) took 137
+minutes, most of them in the timing audit, and CI of commit 0d78c99 (R137)
+passed 30 of 30 steps beside it in 19 minutes. The two tops then ran side
+by side at four jobs each, the base in 76 minutes and the reduced top in 83,
+most of them in DRC and the mutants. The bank's report ends:
+
+.. code-block:: none
+
+   PASS  mutants      2 of 2 items passed, 1862 s
+         note: survivor 4 (all): rtl/pfe_bank_chains.sv:224: 'ld_in_valid_q[r] || own_landed_valid[r]' stuck at 1, in the logic of u_chains.ld_out
+   PASS  sdc          20 of 20 items passed, 8215 s
+   figures: ... bench_lines_per_kcycle=2000 bench_entries_per_bank=76 bench_round_trip_cycles=190 ... setup_slack_ns=0.01829 hold_slack_ns=0.010412 ...
+   SIGNOFF PASS pfe_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The base top's:
+
+.. code-block:: none
+
+   PASS  ir           2 of 2 items passed, 1402 s
+   PASS  mutants      2 of 2 items passed, 3543 s
+   PASS  drc          3 of 3 items passed, 4509 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... bench_lines_per_kcycle=2000 ... power_mw=179.75 ... setup_slack_ns=0.017231 hold_slack_ns=0.01142 ... outline_aspect=6.578
+   SIGNOFF PASS pfe_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The reduced top's:
+
+.. code-block:: none
+
+   PASS  frozen       3 of 3 items passed, 232 s
+   PASS  ir           2 of 2 items passed, 1974 s
+   PASS  mutants      2 of 2 items passed, 3696 s
+   PASS  drc          3 of 3 items passed, 4561 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: ... bench_lines_per_kcycle=2000 ... power_mw=179.36 ... setup_slack_ns=0.010416 hold_slack_ns=0.005952 ... outline_aspect=6.8521 strip_share=0.040006
+   SIGNOFF PASS pfe_top-reduced: 30 passed; not applicable: antenna, rebuilt, faults, record
